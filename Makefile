@@ -5,6 +5,7 @@ SIGNOFF := signoff run signoff/yambol_rx.toml
 all: place
 
 include flow/flow.mk
+include flow/layout_check.mk
 
 # FUNCTION
 # the project's test command: lock, design and every bench run on the RTL
