@@ -6,6 +6,7 @@ all: place
 
 include flow/flow.mk
 include flow/layout_check.mk
+include flow/sim_check.mk
 
 # FUNCTION
 # the project's test command: lock, design and every bench run on the RTL
