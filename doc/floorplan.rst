@@ -26,7 +26,9 @@ Utilization is counted on the routed design: every standard cell (clock tree and
 - The clock tree and timing repair add 15 to 20% to that. With the middle of the range the routed cells take 683,000 um2.
 - With 310,463 um2 of macros, 52% needs 1,911,000 um2 of core, or 697.9 um at the core width.
 
-We round up to 185 rows of 3.78 um (699.30 um), which makes the die 1425.06 um tall. The first sizing, with 16 taps (716,000 um2 of cells), gave 214 rows. The height is to be corrected once from the first routed area and then fixed. The floorplan check holds the placed design below 52% and above 40%.
+The first sizing rounded up to 185 rows of 3.78 um (699.30 um). The first sizing with 16 taps (716,000 um2 of cells) had given 214 rows.
+
+The first routed area corrected the height once. After the clock tree, repairs and 541 macro antenna diodes, global routing measured 1,024,382 um2 of cells and macros, 53.5% of the 185-row core (runs/cts_first.rst). 52% then needs 719.5 um. We take 194 rows (733.32 um), which leaves about one point for antenna repair and the routed ECO, and makes the die 1459.08 um tall. The outline is now fixed. The floorplan check holds the placed design below 52% and above 40%.
 
 Pads
 ----
@@ -77,10 +79,10 @@ The TopMetal2 straps dominate. For a core of width W and height H, loaded evenly
 
     dV = Rs_eff x I x W / (8 H),   with Rs_eff = Rs x pitch / width
 
-and Rs = 0.0145 ohm per square for TopMetal2. With W = 2738 um and H = 699 um, W / 8H is 0.489.
+and Rs = 0.0145 ohm per square for TopMetal2. With W = 2738 um and H = 733 um, W / 8H is 0.467.
 
-- The platform's straps (2.2 um at a 75.6 um pitch) give Rs_eff = 0.50 ohm and a drop of 16.3 mV (1.36%), which leaves too little for the rest of the path.
-- We give the TopMetal2 straps 0.8% (9.6 mV), so pitch over width must stay below 20.3. Straps of 6 um at a 100 um pitch give Rs_eff = 0.24 ohm and 7.9 mV (0.66%).
+- The platform's straps (2.2 um at a 75.6 um pitch) give Rs_eff = 0.50 ohm and a drop of 15.5 mV (1.29%), which leaves too little for the rest of the path.
+- We give the TopMetal2 straps 0.8% (9.6 mV), so pitch over width must stay below 21.2. Straps of 6 um at a 100 um pitch give Rs_eff = 0.24 ohm and 7.5 mV (0.63%).
 - The Metal1 rails (0.44 um, 0.135 ohm per square) carry 0.26 uA per um between TopMetal1 straps 100 um apart, which drops 0.10 mV. The via stack from Metal1 to TopMetal1 at each crossing carries 26 uA through about 9 ohm, or 0.24 mV.
 - The remainder covers the ring along the short edges, where the pads are about 157 um apart, the pad connections, and the unequal split of three pads against two for each rail on each side.
 

@@ -19,6 +19,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set spef $out/${stage}_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
+} elseif {[file exists $out/$stage.spef]} {
+  read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
 }

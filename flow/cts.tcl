@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set out $::env(FLOW_OUT)
 set_thread_count 4
-read_db $out/4_place.odb
+read_db $out/4_scan.odb
 
 # CORNERS
 define_corners slow fast
@@ -11,11 +11,16 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-set mode_sdc constraints/func.sdc
+set mode_sdc constraints/flow.sdc
 read_sdc $mode_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
+
+# SCAN LINKS
+# The stitched links are new nets, some of them long, so slew and load are repaired first.
+estimate_parasitics -placement
+repair_design
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clusters of 8
@@ -82,6 +87,18 @@ foreach inst [$block getInsts] {
   puts "macro clock lead $macro [format %.3f $before] -> [format %.3f $lead] ns ($steps levels up)"
 }
 
+# OUTPUT CLOCK DIVIDER
+# In shift and capture the divider flop drives the out_clk pad as a tester output, and
+# the pad takes 5 ns into the board load. The flop climbs four levels up the tree and
+# gets the stronger scan flop.
+set divider [$block findInst {u_core.u_clock_reset.divider_state$_DFF_PN0_}]
+set levels 0
+while {$levels < 4 && [climb_tree $divider]} {
+  incr levels
+}
+$divider swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+puts "divider flop $levels levels up"
+
 # PORT BUDGETS
 set ::clock_tree_built 1
 source $mode_sdc
@@ -89,7 +106,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -skip_pin_swap -repair_tns 100
+# Global routing reads about 0.3 ns worse than placement, so setup is repaired with that margin.
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
 # DETAILED PLACEMENT

@@ -1,13 +1,14 @@
 FLOW_OUT ?= build/flow
 FLOW_RTL ?= $(wildcard rtl/*.v) $(FLOW_EXTRA_RTL)
-FLOW_SDC := $(wildcard constraints/*.sdc)
+FLOW_SDC := constraints/func.sdc constraints/functional.sdc constraints/board.sdc constraints/asynchronous.sdc
+FLOW_REPAIR_SDC := $(FLOW_SDC) constraints/flow.sdc
 FLOW_SETTINGS := flow/settings.tcl
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads 8
 OPENROAD_TREE_RUN = openroad -exit -no_init -no_splash -threads 4
 PLACE_TIMING_REPAIR ?= 1
 export FLOW_OUT FLOW_RTL PLACE_TIMING_REPAIR
 
-.PHONY: synth floorplan pdn place cts groute place-picture flow-check flow-clean scan scan-check FORCE
+.PHONY: synth floorplan pdn place cts groute droute eco final place-picture flow-check flow-clean scan scan-check FORCE
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its
@@ -26,9 +27,12 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -36,6 +40,9 @@ pdn: $(FLOW_OUT)/3_pdn.odb
 place: $(FLOW_OUT)/4_place.odb
 cts: $(FLOW_OUT)/5_cts.odb
 groute: $(FLOW_OUT)/6_groute.odb
+droute: $(FLOW_OUT)/6_route.odb
+eco: $(FLOW_OUT)/6_eco.odb
+final: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(FLOW_OUT)
@@ -51,7 +58,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(STAMPS)/place.sha256
 	$(OPENROAD_RUN) flow/place.tcl -log $(FLOW_OUT)/4_place.log
 
 # The output bus and the out_clk registers are judged with one corner loaded.
-$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_place.odb $(STAMPS)/cts.sha256
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_scan.odb $(STAMPS)/cts.sha256
 	$(OPENROAD_TREE_RUN) flow/cts.tcl -log $(FLOW_OUT)/5_cts.log
 	STAGE=5_cts CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_slow.log
 	STAGE=5_cts CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_fast.log
@@ -60,6 +67,18 @@ $(FLOW_OUT)/6_groute.odb: $(FLOW_OUT)/5_cts.odb $(STAMPS)/groute.sha256
 	$(OPENROAD_TREE_RUN) flow/route.tcl -log $(FLOW_OUT)/6_groute.log
 	STAGE=6_groute CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_slow.log
 	STAGE=6_groute CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_fast.log
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
+	$(OPENROAD_RUN) flow/droute.tcl -log $(FLOW_OUT)/6_route.log
+
+# The last timing misses are repaired on the routed database.
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(STAMPS)/eco.sha256
+	$(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco.log
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_eco.odb $(STAMPS)/final.sha256
+	$(OPENROAD_RUN) flow/final.tcl -log $(FLOW_OUT)/6_final.log
+	STAGE=6_final CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_final_slow.log
+	STAGE=6_final CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_final_fast.log
 
 place-picture: $(FLOW_OUT)/4_place.png
 

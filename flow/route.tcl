@@ -12,7 +12,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -88,6 +88,8 @@ global_route -guide_file $out/6_groute.guide -congestion_report_file $out/6_grou
 write_db $out/6_1_groute.odb
 
 # ANTENNAS
+# The margin covers the router's detours around the guides.
+repair_antennas -ratio_margin 30 -iterations 5
 check_antennas -report_file $out/6_groute_antenna.rpt
 
 # REPORTS

@@ -40,7 +40,7 @@ set bondpad_offset 140.0                   ;# bond pad and seal ring outside eac
 set supply_filler sg13g2_Filler400         ;# 2 um on both sides of every I/O supply pad
 set die_width 3464.0
 set core_margin 42.88                      ;# core ring and routing channel; puts the core origin on both track grids
-set core_height 699.30                     ;# 185 rows of 3.78 um, from the routed 52% estimate
+set core_height 733.32                     ;# 194 rows of 3.78 um, from the first routed area
 # Pad order, west to east on the north and south edges and south to north on the
 # east and west edges. Supply pads are named by kind.
 set south_pads {adc_clk adc_d[0] adc_d[1] adc_d[2] adc_d[3] adc_d[4] adc_d[5] adc_d[6] adc_d[7] IOVDD IOVSS

@@ -1,0 +1,19 @@
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $thread_count
+read_db $out/6_eco.odb
+
+# FINAL DATABASE
+# The netlist leaves out the filler cells, which have no function and no model pins.
+global_connect
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set fillers [lmap name {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} {set name}]
+write_verilog -remove_cells $fillers $out/6_final.v
+
+# EXTRACTION
+# One set of extraction rules serves both corners of the flow's own reports.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/6_final.spef
+report_design_area
