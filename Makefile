@@ -1,6 +1,6 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
 
-.PHONY: all test check model cases early ci signoff clean
+.PHONY: all test check model cases early ci signoff scan-final clean
 
 all: place
 
@@ -27,8 +27,17 @@ early: $(FLOW_OUT)/4_place.odb
 ci: check model flow-check early
 
 # FULL SIGN-OFF
-signoff:
-	$(SIGNOFF)
+# The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
+# measure. Every own check runs even when an earlier one fails.
+OWN_CHECKS := flow-check scan-check scan-final layout-check layout-check-cases reset-x-check reset-x-cases
+
+signoff: $(FLOW_OUT)/6_final.gds
+	$(SIGNOFF) --record
+	$(MAKE) -k $(OWN_CHECKS)
+
+# The shift simulation flushes every chain of the final netlist.
+scan-final: $(FLOW_OUT)/6_final.odb
+	$(SCAN_SHIFT) --netlist $(FLOW_OUT)/6_final.v --out $(SCAN_OUT)/final
 
 clean:
 	rm -rf build/flow build/signoff

@@ -11,9 +11,10 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.log \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers end] \
-  -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# Signals use Metal2 to Metal5, and Metal1 only to reach the cells' pins.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $out/6_route_drc.rpt -or_seed 1 -droute_end_iter 64 \
+  -drc_report_iter_step 10 -verbose 1
 write_db $out/6_1_route.odb
 
 # ANTENNAS
@@ -21,8 +22,8 @@ write_db $out/6_1_route.odb
 set round 0
 while {[check_antennas -report_file $out/6_route_antenna_$round.rpt] > 0 && $round < 3} {
   repair_antennas -ratio_margin 10
-  detailed_route -output_drc $out/6_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer [lindex $signal_layers end] -or_seed 1 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/6_route_drc.rpt \
+    -or_seed 1 -droute_end_iter 64 -verbose 1
   incr round
 }
 check_antennas -report_file $out/6_route_antenna.rpt

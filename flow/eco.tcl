@@ -1,18 +1,19 @@
 source flow/settings.tcl
 set out $::env(FLOW_OUT)
+set corner $::env(CORNER)
 set_thread_count $thread_count
-read_db $out/6_route.odb
+read_db $out/$::env(ECO_IN).odb
 
-# CORNERS
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+# ONE CORNER
+# Setup is repaired with the slow corner alone and hold with the fast one, so the divided
+# and forwarded clocks keep their own corner's latency. Scan links are timed with scan_en
+# left free.
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc constraints/functional.sdc
+set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -21,33 +22,32 @@ set_dont_use $dont_use_cells
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/6_route.spef
-read_spef -corner slow $out/6_route.spef
-read_spef -corner fast $out/6_route.spef
+write_spef $out/$::env(ECO_IN).spef
+read_spef $out/$::env(ECO_IN).spef
 
-proc slack_summary {label} {
-  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-  set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
-  puts "$label setup_wns_slow [format %.3f $setup] hold_wns_fast [format %.3f $hold]"
-  list $setup $hold
-}
-lassign [slack_summary before] setup_before hold_before
+# The rules are nominal, and sign-off extracts about 11% more wire RC at the slow corner
+# and less at the fast one, hence the margins.
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+set margin [expr {$corner eq "slow" ? 0.1 : 0.05}]
+set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
+puts "eco $corner before: ${check}_wns [format %.3f $worst]"
 
 # REPAIR
-# Only misses are repaired. Cells that the repair adds, resizes or moves lose the wires
-# of their nets, and the router then connects those nets again.
+# Cells that the repair adds, resizes or moves lose the wires of their nets, and the
+# router connects those nets again.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-if {$setup_before < 0 || $hold_before < 0} {
+if {$worst < $margin} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
   remove_fillers
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -skip_pin_swap -repair_tns 100
+  if {$corner eq "slow"} {
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
   }
-  repair_timing -hold -hold_margin 0.03
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -61,7 +61,7 @@ if {$setup_before < 0 || $hold_before < 0} {
       }
     }
   }
-  puts "eco nets rerouted: [dict size $touched]"
+  puts "eco $corner nets rerouted: [dict size $touched]"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -71,8 +71,8 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $out/6_eco_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer [lindex $signal_layers end] -or_seed 1 -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $out/6_eco_antenna.rpt
+  detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt \
+    -or_seed 1 -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $out/$::env(ECO_OUT)_antenna.rpt
 }
-write_db $out/6_eco.odb
+write_db $out/$::env(ECO_OUT).odb

@@ -31,7 +31,7 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/corner_timing.tcl $(FLOW_SETTI
 $(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -71,9 +71,10 @@ $(FLOW_OUT)/6_groute.odb: $(FLOW_OUT)/5_cts.odb $(STAMPS)/groute.sha256
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
 	$(OPENROAD_RUN) flow/droute.tcl -log $(FLOW_OUT)/6_route.log
 
-# The last timing misses are repaired on the routed database.
+# The last timing misses are repaired on the routed database, setup and then hold.
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(STAMPS)/eco.sha256
-	$(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco.log
+	ECO_IN=6_route ECO_OUT=6_eco_setup CORNER=slow $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco_setup.log
+	ECO_IN=6_eco_setup ECO_OUT=6_eco CORNER=fast $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco.log
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_eco.odb $(STAMPS)/final.sha256
 	$(OPENROAD_RUN) flow/final.tcl -log $(FLOW_OUT)/6_final.log

@@ -79,11 +79,13 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The
+# horizontal layers keep less, because the stack channels carry the pins of two facing
+# macros out past the grid's via stacks, which overflowed there with 0.5 and 0.15.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 global_route -guide_file $out/6_groute.guide -congestion_report_file $out/6_groute_congestion.rpt -verbose
 write_db $out/6_1_groute.odb
 
