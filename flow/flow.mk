@@ -122,3 +122,5 @@ scan-check: $(FLOW_OUT)/4_scan.odb
 
 flow-clean:
 	rm -f $(FLOW_OUT)/[1-6]_*
+
+include flow/gds.mk
