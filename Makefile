@@ -1,6 +1,6 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
 
-.PHONY: all test check model cases early ci signoff scan-final clean
+.PHONY: all test check model cases early ci signoff scan-final handoff clean
 
 all: place
 
@@ -32,12 +32,23 @@ ci: check model flow-check early
 OWN_CHECKS := flow-check scan-check scan-final layout-check layout-check-cases reset-x-check reset-x-cases
 
 signoff: $(FLOW_OUT)/6_final.gds
-	$(SIGNOFF) --record
+	$(SIGNOFF) -j 8 --record
 	$(MAKE) -k $(OWN_CHECKS)
 
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb
 	$(SCAN_SHIFT) --netlist $(FLOW_OUT)/6_final.v --out $(SCAN_OUT)/final
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, parasitics and the constraints of every mode.
+HANDOFF_OUT := build/handoff
+
+handoff: $(FLOW_OUT)/6_final.gds
+	mkdir -p $(HANDOFF_OUT)
+	HANDOFF_OUT=$(HANDOFF_OUT) CORNER=slow $(OPENROAD_TREE_RUN) flow/handoff.tcl -log $(HANDOFF_OUT)/slow.log
+	HANDOFF_OUT=$(HANDOFF_OUT) CORNER=fast $(OPENROAD_TREE_RUN) flow/handoff.tcl -log $(HANDOFF_OUT)/fast.log
+	cp $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef $(HANDOFF_OUT)/
+	cp constraints/*.sdc $(HANDOFF_OUT)/
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,6 +1,6 @@
 # ASYNCHRONOUS PINS
-# The TAP reset and the SPI pins are sampled through synchronizers. Each is bounded
-# below one core period and not held.
+# The SPI pins are sampled through synchronizers, and the TAP reset clears the TAP
+# directly while TMS is high. Each is bounded below one core period and not held.
 set asynchronous_inputs [get_ports {trst_n spi_sclk spi_cs_n spi_mosi}]
 set_input_delay 0.0 -clock core_clk [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_input_delay 0.0 -clock tck [get_ports trst_n]

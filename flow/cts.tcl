@@ -151,4 +151,4 @@ foreach inst [$block getInsts] {
 close $handle
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_cts_electrical.rpt
-write_db $out/5_cts.odb
+write_db $out/5_2_cts.odb

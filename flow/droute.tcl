@@ -10,22 +10,21 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# PORT PINS
+# Each port has a pin on its bond pad and a second one from the pad terminals on the
+# pad's edge. The detailed router takes one pin a port (DRT-0302), so the bond pad's stays.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pins [lsort -command {apply {{a b} {
+    expr {[[$b getBBox] dy] - [[$a getBBox] dy]}
+  }}} [$bterm getBPins]]
+  foreach pin [lrange $pins 1 end] {
+    odb::dbBPin_destroy $pin
+  }
+}
+
 # DETAILED ROUTE
 # Signals use Metal2 to Metal5, and Metal1 only to reach the cells' pins.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $out/6_route_drc.rpt -or_seed 1 -droute_end_iter 64 \
   -drc_report_iter_step 10 -verbose 1
 write_db $out/6_1_route.odb
-
-# ANTENNAS
-# Each repair round reroutes the nets that the new diodes touch.
-set round 0
-while {[check_antennas -report_file $out/6_route_antenna_$round.rpt] > 0 && $round < 3} {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $out/6_route_drc.rpt \
-    -or_seed 1 -droute_end_iter 64 -verbose 1
-  incr round
-}
-check_antennas -report_file $out/6_route_antenna.rpt
-global_connect
-write_db $out/6_route.odb

@@ -29,6 +29,9 @@ read_spef $out/$::env(ECO_IN).spef
 # and less at the fast one, hence the margins.
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set margin [expr {$corner eq "slow" ? 0.1 : 0.05}]
+# Setup is only reported. repair_timing stops on the routed database, with buffering
+# on RSZ-0074 and with sizing alone on a crash in the global router's pin grid lookup.
+set trigger [expr {$corner eq "slow" ? -1e9 : 0.0}]
 set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
 puts "eco $corner before: ${check}_wns [format %.3f $worst]"
 
@@ -36,15 +39,19 @@ puts "eco $corner before: ${check}_wns [format %.3f $worst]"
 # Cells that the repair adds, resizes or moves lose the wires of their nets, and the
 # router connects those nets again.
 set block [ord::get_db_block]
-if {$worst < $margin} {
+if {$worst < $trigger} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # The resizer can't rebuild some routed nets from their global routes (RSZ-0074), so
+  # the repair works on placement estimates, setup by sizing alone and hold only where
+  # it misses. Moved cells keep their guides, and the router connects them again.
   remove_fillers
-  global_route -start_incremental
+  estimate_parasitics -placement
   if {$corner eq "slow"} {
-    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $margin
+    repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -repair_tns 100 -setup_margin $margin
   } else {
     repair_timing -hold -hold_margin $margin
   }
@@ -68,7 +75,6 @@ if {$worst < $margin} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt \

@@ -159,10 +159,13 @@ place_at u_sample_ram1 [column $core_left] $lower MX
 place_at u_frame_ram0 $east_end $upper R0
 place_at u_frame_ram1 $east_end $lower MX
 
-set x [column [expr {($core_left + $core_right - 4 * $narrow - $survivor_gap) / 2}]]
+# Neighbouring survivor macros keep 2 um apart, since their wells reach the macro edge
+# and NW.b wants 0.62 um between them.
+set macro_spacing 2.0
+set x [column [expr {($core_left + $core_right - 4 * $narrow - $survivor_gap - 2 * $macro_spacing) / 2}]]
 foreach wrapper {u_survivor_ram0 u_survivor_ram1 u_survivor_ram2 u_survivor_ram3} {
   place_at $wrapper $x $upper R0
-  set x [column [expr {$x + $narrow + ($wrapper eq "u_survivor_ram1" ? $survivor_gap : 0)}]]
+  set x [column [expr {$x + $narrow + ($wrapper eq "u_survivor_ram1" ? $survivor_gap : $macro_spacing)}]]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -27,10 +27,11 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,antenna,flow/antenna.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 
@@ -60,6 +61,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(STAMPS)/place.sha256
 # The output bus and the out_clk registers are judged with one corner loaded.
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_scan.odb $(STAMPS)/cts.sha256
 	$(OPENROAD_TREE_RUN) flow/cts.tcl -log $(FLOW_OUT)/5_cts.log
+	$(OPENROAD_TREE_RUN) flow/cts_hold.tcl -log $(FLOW_OUT)/5_cts_hold.log
 	STAGE=5_cts CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_slow.log
 	STAGE=5_cts CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_fast.log
 
@@ -68,8 +70,11 @@ $(FLOW_OUT)/6_groute.odb: $(FLOW_OUT)/5_cts.odb $(STAMPS)/groute.sha256
 	STAGE=6_groute CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_slow.log
 	STAGE=6_groute CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_fast.log
 
-$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
-	$(OPENROAD_RUN) flow/droute.tcl -log $(FLOW_OUT)/6_route.log
+$(FLOW_OUT)/6_1_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
+	$(OPENROAD_RUN) flow/droute.tcl -log $(FLOW_OUT)/6_1_route.log
+
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_1_route.odb $(STAMPS)/antenna.sha256
+	$(OPENROAD_RUN) flow/antenna.tcl -log $(FLOW_OUT)/6_route.log
 
 # The last timing misses are repaired on the routed database, setup and then hold.
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(STAMPS)/eco.sha256
