@@ -29,7 +29,7 @@ ci: check model flow-check early
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
 # measure. Every own check runs even when an earlier one fails.
-OWN_CHECKS := flow-check scan-check scan-final layout-check layout-check-cases reset-x-check reset-x-cases
+OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases
 
 signoff: $(FLOW_OUT)/6_final.gds
 	$(SIGNOFF) -j 8 --record

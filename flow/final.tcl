@@ -3,6 +3,25 @@ set out $::env(FLOW_OUT)
 set_thread_count $thread_count
 read_db $out/6_eco.odb
 
+# PORT PINS
+# A port's pin lies on its bond pad, which carries every metal from Metal2 up. The pin
+# moves from TopMetal2 to Metal5, so that no signal shape stands above the signal layers.
+set tech [ord::get_db_tech]
+set pin_layer [$tech findLayer [lindex $signal_layers end]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set boxes [lmap box [$pin getBoxes] {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $pin $pin_layer $x0 $y0 $x1 $y1
+    }
+    $pin setPlacementStatus $status
+  }
+}
+
 # FINAL DATABASE
 # The netlist leaves out the filler cells, which have no function and no model pins.
 global_connect

@@ -76,7 +76,7 @@ $(FLOW_OUT)/6_1_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_1_route.odb $(STAMPS)/antenna.sha256
 	$(OPENROAD_RUN) flow/antenna.tcl -log $(FLOW_OUT)/6_route.log
 
-# The last timing misses are repaired on the routed database, setup and then hold.
+# The routed database is timed on extracted parasitics, setup and then hold.
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(STAMPS)/eco.sha256
 	ECO_IN=6_route ECO_OUT=6_eco_setup CORNER=slow $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco_setup.log
 	ECO_IN=6_eco_setup ECO_OUT=6_eco CORNER=fast $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco.log

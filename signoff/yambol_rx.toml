@@ -75,6 +75,13 @@ name = "burst"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
+# OUTPUT PADS
+# The pads' Liberty limits (1.2 ns, 2.1 pF at the slow corner) lie below the board's
+# 10 pF, which their tables reach.
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_burst/pad", "u_pad_tdo/pad"]
+reason = "output pads drive the 10 pF board load of the specification, beyond their Liberty limits but inside their tables"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
