@@ -28,7 +28,7 @@ Utilization is counted on the routed design: every standard cell (clock tree and
 
 The first sizing rounded up to 185 rows of 3.78 um (699.30 um). The first sizing with 16 taps (716,000 um2 of cells) had given 214 rows.
 
-The first routed area corrected the height once. After the clock tree, repairs and 541 macro antenna diodes, global routing measured 1,024,382 um2 of cells and macros, 53.5% of the 185-row core (runs/cts_first.rst). 52% then needs 719.5 um. We take 194 rows (733.32 um), which leaves about one point for antenna repair and the routed ECO, and makes the die 1459.08 um tall. The outline is now fixed. The floorplan check holds the placed design below 52% and above 40%.
+The first routed area corrected the height once. After the clock tree, repairs and 541 macro antenna diodes, global routing measured 1,024,382 um2 of cells and macros, 53.5% of the 185-row core. 52% then needs 719.5 um. We take 194 rows (733.32 um), which leaves about one point for antenna repair, and makes the die 1459.08 um tall. The outline is now fixed. The routed design then measured 51.43%, with 590 antenna diodes. The floorplan check holds the placed design below 52% and above 40%.
 
 Pads
 ----
@@ -66,7 +66,7 @@ macro                                orientation  place
 ``u_frame_ram1``                     MX           below it, pins facing a shared 50 um channel
 ===================================  ===========  ======================================================
 
-Macro edges sit on the 0.48 um column grid. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
+Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
 
 Power grid
 ----------
@@ -86,4 +86,4 @@ and Rs = 0.0145 ohm per square for TopMetal2. With W = 2738 um and H = 733 um, W
 - The Metal1 rails (0.44 um, 0.135 ohm per square) carry 0.26 uA per um between TopMetal1 straps 100 um apart, which drops 0.10 mV. The via stack from Metal1 to TopMetal1 at each crossing carries 26 uA through about 9 ohm, or 0.24 mV.
 - The remainder covers the ring along the short edges, where the pads are about 157 um apart, the pad connections, and the unequal split of three pads against two for each rail on each side.
 
-TopMetal1 straps are 4 um wide at a 100 um pitch. They only carry current over half the TopMetal2 pitch, but each one's via stacks block Metal2 to Metal5, so they are kept narrow. The grid has not yet been checked by a drop analysis, which needs the routed design and the workload's activity.
+TopMetal1 straps are 4 um wide at a 100 um pitch. They only carry current over half the TopMetal2 pitch, but each one's via stacks block Metal2 to Metal5, so they are kept narrow. The first whole sign-off run measured 55.8 mW in the retrain window and a static drop of 1.39% on VDD and 1.28% on VSS, against the 1.6% limit, so the straps were kept.
