@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, both with 5% derates and the specification's uncertainty. Clocks are ideal at placement, and from the clock tree on they are propagated and timed with one corner loaded. Area is the placed standard cells without fill, macros aside.
+One row per run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, both with 5% derates and the specification's uncertainty. Clocks are ideal at placement, and from the clock tree on they are propagated and timed with one corner loaded. Area is the placed standard cells without fill, macros aside. The routed row is timed by the flow on its nominal extraction, and the sign-off row by sign-off's own extraction at maximum and minimum RC.
 
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 run                        stage        setup WNS     setup TNS    hold WNS    overflow  DRC        area (um2)  record
@@ -16,4 +16,12 @@ EQ_TAPS 12, step copies    placement    -0.94 (core   -9.56        -0.26       -
                                         -0.07)
 clock tree, gates moved    clock tree   -0.049        -0.055       +0.036      --        --         710,974     `cts_first.rst`
 541 macro diodes           groute       -0.352        -7.97        -0.013      0         --         713,919     `cts_first.rst`
+scan in the tree, 194 rows clock tree   -0.072        -0.125       +0.024      --        --         725,228     `route_first.rst`
+reserves 0.5 / 0.15        groute       --            --           --          26        --         --          `route_first.rst`
+reserves 0.3 / 0.05        groute       -0.361        -5.90        -0.222      0         --         --          `route_first.rst`
+macros 2 um apart          clock tree   +0.136        0.000        +0.032      --        --         718,345     `route_first.rst`
+macros 2 um apart          routed       +0.157        0.000        -0.028      0         --         722,062     `route_first.rst`
+same, sign-off             sign-off     -0.128        -0.481       -0.040      0         3          722,062     `signoff_first.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
+
+``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.

@@ -2,29 +2,36 @@
 
 Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a full chip in IHP SG13G2 with a ring of 60 pads. It takes two 8-bit samples per slot from the ADC of an APD front end, finds each burst by its preamble, trains a fractionally spaced LMS equalizer on that preamble, detects the slots with a 16-state trellis that knows the one-pulse-per-symbol rule, checks each frame's CRC-32 and sends good frames to the host on an 8-bit bus with a forwarded 70 MHz clock. An SPI slave carries configuration and status, and an IEEE 1149.1 TAP starts a March C- memory BIST over the eight SRAM macros.
 
-![placed layout](runs/place_first_full.png)
+![routed layout](runs/route_first.png)
 
-The design is **not signed off**. RTL, testbench and model pass, and the flow runs through placement into CTS and global route. Scan is stitched in its own stage, not yet in the main flow. Detailed routing, GDS and the full sign-off run are the next stage.
+The design is **not signed off**. The chip is routed, filled and streamed to GDS with its seal ring, and the first whole sign-off run on it (`runs/signoff_first.rst`) ends SIGNOFF FAIL on DRC, slack and electrical. Each failing item now stands in `signoff/pending` with its figure (the rows were written during the run, so that run still read FAIL). The misses are small setup and hold misses at the routed stage, the forwarded-clock pad in the test modes, slew and load at the SRAM pins, and Metal2 fill density over the core centre.
+
+The RTL is frozen as it stands since commit dedc69a (RTL freeze). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures from the sign-off run on commit 53b0e02 unless another run is named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 140 MHz (7.142 ns) | WNS -0.074 ns at placement, -0.049 ns after the tree, -0.35 ns at global route | `runs/place_12taps.rst`, `runs/cts_first.rst`, commit 790f488 |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | setup +3.21 ns (slow), hold +1.91 ns (fast) at global route | `runs/cts_first.rst`, commit 790f488 |
-| hold, fast corner | 50 ps uncertainty | +0.036 ns after the tree, -0.013 ns at global route | `runs/cts_first.rst`, commit 790f488 |
-| throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload`, commit bb8cbc9 |
-| bench runs on RTL | 12 of 12 pass | 12 of 12 | `make test`, commit bb8cbc9 |
-| coverage, lines and branches | 90% | 98.98% and 97.99% | `signoff --only coverage`, commit bb8cbc9 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | `signoff --only mutants`, commit bb8cbc9 |
-| size, logic cells | about 32,000 | 35,535 with EQ_TAPS = 12 (41,488 with 16) | synthesis, commit dedc69a |
-| utilization | 52% on the routed design | 50% at placement, 54% at global route (over) | `runs/cts_first.rst`, commit 790f488 |
-| early sign-off, five modes | no failure | SIGNOFF PARTIAL, no failure | `make early`, commit dedc69a |
-| hold buffers | under 8% of cell area | 0.68% after the tree | `runs/cts_first.rst`, commit 790f488 |
-| static IR drop | 1.6% at the workload's power | not measured (no routed database) | -- |
-| DRC, LVS, antennas | clean | not run | -- |
-| scan, eight chains within 1% | balanced | 581 to 582 flops (0.17%), shift simulation passes on all eight, not yet in the clock-tree input | `make scan-check`, commit 28ed159 |
-| MBIST on the final netlist | passes on every macro | passes on RTL (bench `mbist`) | -- |
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | setup -0.128 ns in func, mbist and tap (9 endpoints, the LMS products) | `runs/signoff_first.rst` |
+| hold, fast corner, extracted | 50 ps uncertainty | -0.040 ns, one endpoint (`out_sof`) | `runs/signoff_first.rst` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at both corners | `runs/signoff_first.rst` |
+| test-mode outputs | strobed 10 ns after the tester edge | `out_clk` pad -0.200 ns in shift and capture, the rest met | `runs/signoff_first.rst` |
+| slew and load | Liberty limits | 174 SRAM input pins over slew (worst 1.44 ns against 0.60), 21 SRAM outputs over load | `runs/signoff_first.rst` |
+| throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
+| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros included) | sign-off `bench`, `gatesim` |
+| coverage, lines and branches | 90% | 98.98% and 97.99% | sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control | passed | sign-off `mutants` |
+| size, logic cells | about 32,000 | 35,535 with EQ_TAPS = 12 (41,488 with 16), 11% over the estimate | synthesis, commit dedc69a |
+| utilization on the routed design | 52% | 51.43% | `make layout-check` |
+| hold buffers | under 8% of cell area | 1.18% | `make layout-check` |
+| scan, eight chains within 1% | balanced | 581 to 582 flops (0.17%), 4 lockup latches, shift simulation passes on the final netlist | `make scan-final`, `make layout-check` |
+| port registers | skew within 2% of the period or 300 ps | ADC 0.024 ns, output 0.015 ns, TAP 0.416 ns (limit 1.0 ns) at the slow corner | `make layout-check` |
+| four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
+| static IR drop | 1.6% at the workload's power | 1.39% on VDD, 1.28% on VSS, at 78.1 mW | sign-off `ir`, `power` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/signoff_first.rst` |
+| DRC with density | clean | one rule fails: M2Fil.h, Metal2 under 25% in three 800 um windows over the core centre | `runs/signoff_first.rst` |
 
 The mutants that survive are listed with their reasons in `tb/README.rst`.
 
@@ -39,7 +46,7 @@ Figures name their run record in `runs/`. Open items are listed in `signoff/pend
 | `model/` | bit-accurate reference model in Python, and the generator of `tests/cases/` |
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks (floorplan targets) |
+| `scripts/` | the project's own checks (floorplan, routed layout, port clocks, scan shift, four-state reset) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and design review |
 | `runs/` | run table, run records, layout pictures |
@@ -59,6 +66,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make flow-check` | the floorplan check on the placed database |
 | `make early` | `signoff run --early` on the placed database, every mode |
 | `make ci` | all of the above, as CI runs it |
-| `make signoff` | the whole sign-off run (needs the routed database, not built yet) |
+| `make gds` | the whole flow to the filled GDS with its seal ring in `build/flow/` |
+| `make signoff` | the flow to GDS, the whole sign-off run, and every own check |
+| `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/` |
 
 `build/` is a scratch folder. Stages rebuild when the content of their inputs changes.
