@@ -66,6 +66,8 @@ macro                                orientation  place
 ``u_frame_ram1``                     MX           below it, pins facing a shared 50 um channel
 ===================================  ===========  ======================================================
 
+The channel between the two macros of a stack carries the pins of both. Global placement fills each channel to 63 to 66%, and after the clock tree and its repairs the rows next to the pins are 81 to 94% full, so the antenna diodes that routing adds beside each macro pin find no room there and are legalized 70 to 135 um (median) away. A partial blockage of 50% over each channel in global placement was tried in the second routed run: the channels held 38 and 41% of their row area, and the diodes came to 18 um (median) from their pins, but the clock tree built on that placement spread the registers' clocks 0.26 ns further and left a setup miss of 0.3 ns after the tree. The blockage is not used, and the slew and load of the macro nets are repaired on the global routes instead.
+
 Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
 
 Power grid

@@ -14,7 +14,8 @@ foreach lib [set ${corner}_libs] {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set spef $out/${stage}_$corner.spef
 if {[file exists $spef]} {

@@ -13,7 +13,8 @@ foreach lib $fast_libs {
 }
 set mode_sdc constraints/flow.sdc
 read_sdc $mode_sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
@@ -51,7 +52,8 @@ write_db $out/5_1_tree.odb
 # Each macro's A_CLK comes through its own clock gate, which the tree builder hangs on
 # a leaf like any register. A macro clock later than its read registers eats the
 # margin of the 5.19 ns read, so the gate's clock pin climbs the tree until the macro
-# leads every read register.
+# leads every read register, six levels at most (with four, four macros of the second
+# routed run still trailed by 0.09 to 0.23 ns).
 proc read_lead {macro} {
   set lead 1.0
   foreach path_end [find_timing_paths -from [get_pins $macro/A_CLK] -corner slow -path_delay max \
@@ -60,8 +62,7 @@ proc read_lead {macro} {
   }
   return $lead
 }
-proc climb_tree {gate} {
-  set clock_pin [$gate findITerm CLK]
+proc climb_tree {clock_pin} {
   set driver [[[$clock_pin getNet] getFirstOutput] getInst]
   set input [$driver findITerm A]
   if {$input eq "NULL" || [llength [[$input getNet] getITerms]] >= 9} {
@@ -79,7 +80,7 @@ foreach inst [$block getInsts] {
   set before [read_lead $macro]
   set lead $before
   set steps 0
-  while {$lead < 0 && $steps < 4 && [climb_tree $gate]} {
+  while {$lead < 0 && $steps < 6 && [climb_tree [$gate findITerm CLK]]} {
     estimate_parasitics -placement
     set lead [read_lead $macro]
     incr steps
@@ -88,16 +89,44 @@ foreach inst [$block getInsts] {
 }
 
 # OUTPUT CLOCK DIVIDER
-# In shift and capture the divider flop drives the out_clk pad as a tester output, and
-# the pad takes 5 ns into the board load. The flop climbs four levels up the tree and
-# gets the stronger scan flop.
+# The divider flop starts the divided clock of the output registers. It climbs four
+# levels up the tree and gets the stronger scan flop, which shortens that clock's latency.
 set divider [$block findInst {u_core.u_clock_reset.divider_state$_DFF_PN0_}]
 set levels 0
-while {$levels < 4 && [climb_tree $divider]} {
+while {$levels < 4 && [climb_tree [$divider findITerm CLK]]} {
   incr levels
 }
 $divider swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
 puts "divider flop $levels levels up"
+
+# FORWARDED CLOCK
+# In shift and capture the out_clk register drives the out_clk pad as a tester output:
+# the pad takes 4.6 ns into the 10 pF board load, and the tester strobes 10 ns before
+# the next edge (first sign-off run: -0.200 ns). The register's clock inverter climbs
+# three levels up the tree, about 0.13 ns a level, and the register and the buffers
+# between it and the pad get stronger cells. In func the forwarded clock then leads
+# the output data by as much more, where the output bus had 3.8 ns to spare. The
+# register also heads scan chain 2, whose 7 ns bound from adc_d[2] then has less time:
+# 0.55 ns to spare in the first sign-off run, -0.11 ns after the tree with four levels.
+set forward [$block findInst {u_core.u_output_stage.out_clk$_DFF_NN0_}]
+set inverter [[[[$forward findITerm CLK] getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+  error "out_clk register: its clock comes from [$inverter getName], not an inverter"
+}
+set levels 0
+while {$levels < 3 && [climb_tree [$inverter findITerm A]]} {
+  incr levels
+}
+$forward swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set resized 0
+foreach load [[[$forward findITerm Q] getNet] getITerms] {
+  set cell [$load getInst]
+  if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr resized
+  }
+}
+puts "out_clk register $levels levels up, $resized pad buffers resized"
 
 # PORT BUDGETS
 set ::clock_tree_built 1
@@ -107,7 +136,8 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Global routing reads about 0.3 ns worse than placement, so setup is repaired with that margin.
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0.3
+source flow/repair.tcl
+repair_setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
 # DETAILED PLACEMENT

@@ -14,12 +14,17 @@ set ::clock_tree_built 1
 read_sdc constraints/functional.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # HOLD REPAIR
+# Routing took 0.11 ns of hold from the divided clock's registers in the first routed
+# run (+0.07 ns here, -0.040 ns into out_sof at sign-off), so the divided clock is
+# repaired with 0.15 ns more hold uncertainty than it is signed off with.
+set_clock_uncertainty -hold 0.2 [get_clocks out_clk]
 repair_timing -hold -hold_margin 0.05
 global_connect
 detailed_placement

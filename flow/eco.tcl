@@ -16,7 +16,8 @@ set ::clock_tree_built 1
 read_sdc constraints/functional.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 

@@ -94,19 +94,50 @@ report("GatPoly", (5, 22))
 # reaches it. The target is set per layer so that the die as a whole comes to about 45%, well
 # inside the global limits of 35% and 60%, since the pad ring alone is up to 88% dense. Fill
 # keeps 1 um from every other shape on its layer, over twice MFil.c, to hold down coupling
-# that extraction from the database does not see. The macros' own layers get no fill over them.
+# that extraction from the database does not see. Metal2 keeps 0.5 um (MFil.c is 0.42 um)
+# and ends with a pass of 1 um squares (M2Fil.a1) every 1.45 um between the routes: with 1 um
+# and no such pass, the 800 um windows over the core centre came to 22.0 to 24.0%, under the
+# 25% of M2Fil.h, since the routes crowd Metal2 there and the macros take it below them; with
+# 0.5 um alone, the lowest came to 25.0%. The macros' own layers get no fill over them.
 pitch = 4.2
 tile_size = 24 * pitch
 aim = 0.45
 candidates = [(1.6, None), (2.2, 1.0), (2.6, 1.2), (2.8, 1.2), (3.0, 1.2), (3.4, 1.2)]
-metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+fine_size, fine_step = 1.0, 1.45
+metals = {"Metal1": (8, 1.0, False), "Metal2": (10, 0.5, True), "Metal3": (30, 1.0, False), "Metal4": (50, 1.0, False),
+          "Metal5": (67, 1.0, False)}
 macro_layers = ("Metal1", "Metal2", "Metal3", "Metal4")
 scratch = layout.create_cell("fill_scratch")
 tiles = [box(x * tile_size, y * tile_size, (x + 1) * tile_size, (y + 1) * tile_size) & die
          for x in range(int(die.left * dbu // tile_size), int(die.right * dbu // tile_size) + 1)
          for y in range(int(die.bottom * dbu // tile_size), int(die.top * dbu // tile_size) + 1)]
 
-for name, number in metals.items():
+
+
+def lowest_window(number, size=800.0, step=400.0):
+    # The densest deck's local rule: metal and its fill in each window of 800 um, stepped
+    # by 400 um over the die, as M1Fil.h to M5Fil.h read it.
+    metal = pya.Region()
+    for purpose in (0, 22):
+        index = layout.find_layer(number, purpose)
+        if index is not None:
+            metal.insert(chip.begin_shapes_rec(index))
+    metal.merge()
+    lowest, where = 1.0, None
+    x = die.left * dbu
+    while x + size <= die.right * dbu + 1e-6:
+        y = die.bottom * dbu
+        while y + size <= die.top * dbu + 1e-6:
+            window = box(x, y, x + size, y + size)
+            ratio = (metal & pya.Region(window)).area() / window.area()
+            if ratio < lowest:
+                lowest, where = ratio, (x, y)
+            y += step
+        x += step
+    return lowest, where
+
+
+for name, (number, spacing, fine) in metals.items():
     squares = {}
     for size in sorted({size for pair in candidates for size in pair if size}):
         squares[size] = pattern(f"fill_{name.lower()}_{um(size)}", [((number, 22), box(0.0, 0.0, size, size))])
@@ -117,18 +148,21 @@ for name, number in metals.items():
 
     def fill_tile(tile, coarse, medium):
         scratch.clear_insts()
-        passes = [(squares[coarse], box(0.0, 0.0, coarse, coarse), (um(pitch), um(pitch)), (um(1.0), um(1.0)))]
+        passes = [(squares[coarse], box(0.0, 0.0, coarse, coarse), (um(pitch), um(pitch)), (um(spacing), um(spacing)))]
         if medium:
-            passes.append((squares[medium], box(0.0, 0.0, medium, medium), (um(pitch / 2), um(pitch / 2)), (0, 0)))
+            margin = (um(spacing), um(spacing)) if fine else (0, 0)
+            passes.append((squares[medium], box(0.0, 0.0, medium, medium), (um(pitch / 2), um(pitch / 2)), margin))
+        if fine:
+            passes.append((squares[fine_size], box(0.0, 0.0, fine_size, fine_size), (um(fine_step), um(fine_step)), (0, 0)))
         fill(scratch, free[tile], passes)
         return pya.Region(scratch.begin_shapes_rec(fill_layer)).area()
 
     # density and room
     have, free, most = {}, {}, {}
     for tile in tiles:
-        window = tile.enlarged(um(1.0) + 1, um(1.0) + 1)
+        window = tile.enlarged(um(spacing) + 1, um(spacing) + 1)
         have[tile] = ((local(number, (0, 22), window) - local(number, (24,), window)) & pya.Region(tile)).area()
-        free[tile] = (inside & pya.Region(tile)) - keep_out - local(number, (0, 2, 4, 22, 23, 24), window).merged().sized(um(1.0))
+        free[tile] = (inside & pya.Region(tile)) - keep_out - local(number, (0, 2, 4, 22, 23, 24), window).merged().sized(um(spacing))
         most[tile] = fill_tile(tile, *candidates[-1])
 
     # target by bisection
@@ -150,7 +184,9 @@ for name, number in metals.items():
                 break
         chip.move_instances(scratch)
     total = sum(have.values()) + pya.Region(chip.begin_shapes_rec(fill_layer)).area()
-    report(name, (number, 22), f" for tiles of {100 * target:.1f}%, {100 * total / die.area():.1f}% of the die")
+    lowest, where = lowest_window(number)
+    report(name, (number, 22), f" for tiles of {100 * target:.1f}%, {100 * total / die.area():.1f}% of the die, "
+           f"lowest 800 um window {100 * lowest:.1f}% at {where[0]:.0f} {where[1]:.0f} um")
 scratch.delete()
 
 # TOPMETAL1 AND TOPMETAL2

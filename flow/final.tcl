@@ -32,6 +32,8 @@ write_verilog -remove_cells $fillers $out/6_final.v
 
 # EXTRACTION
 # One set of extraction rules serves both corners of the flow's own reports.
+source flow/rc.tcl
+set_extraction_cuts
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/6_final.spef

@@ -3,6 +3,7 @@ FLOW_RTL ?= $(wildcard rtl/*.v) $(FLOW_EXTRA_RTL)
 FLOW_SDC := constraints/func.sdc constraints/functional.sdc constraints/board.sdc constraints/asynchronous.sdc
 FLOW_REPAIR_SDC := $(FLOW_SDC) constraints/flow.sdc
 FLOW_SETTINGS := flow/settings.tcl
+FLOW_RC := flow/rc.tcl
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads 8
 OPENROAD_TREE_RUN = openroad -exit -no_init -no_splash -threads 4
 PLACE_TIMING_REPAIR ?= 1
@@ -26,14 +27,14 @@ endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
-$(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/repair.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,antenna,flow/antenna.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
+$(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb

@@ -12,9 +12,35 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
+
+# STACK CHANNELS
+# The two macros of a stack face each other across a channel that holds the pins of
+# both, and the macro antenna diodes of the routing stage need room beside those pins.
+# The channels' density is reported: 63 to 66% after placement in the second routed
+# run, and after the tree and its repairs the rows next to the pins were 81 to 94% full
+# in the first. A partial blockage of 50% over the channels in global placement brought
+# them to 38 and 41%, and the diodes from 70 to 135 um (median) to 18 um from their
+# pins, but the clock tree built on that placement spread the registers' clocks 0.26 ns
+# further and left a setup miss of 0.3 ns after the tree, so the blockage is not used.
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set channel_boxes {}
+foreach lower $macros {
+  foreach upper $macros {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    set left [expr {max([$a xMin], [$b xMin])}]
+    set right [expr {min([$a xMax], [$b xMax])}]
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    if {$gap > 0 && $gap <= 2 * $stack_channel * [$block getDbUnitsPerMicron] && $right > $left} {
+      lappend channel_boxes [list $left [$a yMax] $right [$b yMin]]
+    }
+  }
+}
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
@@ -29,32 +55,9 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # Fanout trees from repair_design are built of small buffers, which the setup repair
 # resizes and rebuffers on critical nets. PLACE_TIMING_REPAIR=0 skips it where only
 # constraints and floorplan are judged.
-proc rebuffer_runs {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-      dict set found [$inst getName] 1
-      dict set found [[[lindex $loads 0] getInst] getName] 1
-    }
-  }
-  dict keys $found
-}
+source flow/repair.tcl
 if {![info exists ::env(PLACE_TIMING_REPAIR)] || $::env(PLACE_TIMING_REPAIR)} {
-  repair_timing -setup -skip_pin_swap -repair_tns 100
-
-  # The setup repair strings long runs of rebuffer cells on side paths and then fails
-  # on them. The runs are removed and the paths are sized again without buffering.
-  set runs [rebuffer_runs]
-  puts "rebuffer cells in runs: [llength $runs]"
-  if {[llength $runs] > 0} {
-    remove_buffers {*}$runs
-  }
-  estimate_parasitics -placement
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -skip_buffering
+  repair_setup
 }
 
 # DETAILED PLACEMENT
@@ -73,6 +76,29 @@ set handle [open $out/4_place_summary.rpt w]
 puts $handle "setup_wns_slow [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "setup_tns_slow [format %.3f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "hold_wns_fast [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]"
+# Cell area over the row area of each stack channel, halos left out.
+proc channel_density {box} {
+  global macro_halo
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set y0 [expr {$y0 + round($macro_halo * $dbu)}]
+  set y1 [expr {$y1 - round($macro_halo * $dbu)}]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    set cell [$inst getBBox]
+    set dx [expr {min($x1, [$cell xMax]) - max($x0, [$cell xMin])}]
+    set dy [expr {min($y1, [$cell yMax]) - max($y0, [$cell yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + double($dx) * $dy}]
+    }
+  }
+  return [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+foreach box $channel_boxes {
+  puts $handle "stack_channel_density_pct [format %.1f [channel_density $box]] at [lmap v [lrange $box 0 1] {expr {$v / 1000.0}}]"
+}
 close $handle
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/4_place_electrical.rpt
