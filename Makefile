@@ -1,6 +1,6 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
 
-.PHONY: all test check model cases early ci signoff scan-final handoff clean
+.PHONY: all test check model cases early ci signoff scan-final antenna-strict handoff clean
 
 all: place
 
@@ -38,6 +38,22 @@ signoff: $(FLOW_OUT)/6_final.gds
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb
 	$(SCAN_SHIFT) --netlist $(FLOW_OUT)/6_final.v --out $(SCAN_OUT)/final
+
+# STRICT ANTENNA REPORT
+# The kit's antenna deck counts a driver that only a higher metal joins, so it passes most
+# nets into the macros' pins, whose abstracts carry no antenna values. This report runs a
+# copy of the kit's deck, made at run time, that gives no such credit and counts only
+# diodes. It reports the markers and is not one of the checks of make signoff.
+ANTENNA_OUT := build/antenna
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict: $(FLOW_OUT)/6_final.gds
+	mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$< -rd topcell=yambol_rx \
+	  -rd report=$(abspath $(ANTENNA_OUT))/strict.lyrdb > $(ANTENNA_OUT)/strict.log 2>&1
+	@echo "strict antenna markers: $$(grep -c '<item>' $(ANTENNA_OUT)/strict.lyrdb)"
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and the constraints of every mode.

@@ -49,6 +49,7 @@ def fill(cell, region, passes):
         cell.fill_region(region, pattern_cell.cell_index(), footprint, pya.Vector(step[0], 0), pya.Vector(0, step[1]),
                          pya.Point(0, 0), remaining, pya.Vector(*margin), None)
         region = remaining
+    return region
 
 
 def report(name, layer, note=""):
@@ -152,9 +153,13 @@ for name, (number, spacing, fine) in metals.items():
         if medium:
             margin = (um(spacing), um(spacing)) if fine else (0, 0)
             passes.append((squares[medium], box(0.0, 0.0, medium, medium), (um(pitch / 2), um(pitch / 2)), margin))
+        remaining = fill(scratch, free[tile], passes)
         if fine:
-            passes.append((squares[fine_size], box(0.0, 0.0, fine_size, fine_size), (um(fine_step), um(fine_step)), (0, 0)))
-        fill(scratch, free[tile], passes)
+            # The fine grid does not line up with the coarse one, so its squares keep the spacing from
+            # the tile's edge, beyond which the next tile's squares may stand (M2Fil.a1, a2 and b).
+            inner = pya.Region(tile.enlarged(-um(spacing), -um(spacing)))
+            fill(scratch, remaining & inner,
+                 [(squares[fine_size], box(0.0, 0.0, fine_size, fine_size), (um(fine_step), um(fine_step)), (0, 0))])
         return pya.Region(scratch.begin_shapes_rec(fill_layer)).area()
 
     # density and room

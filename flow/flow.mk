@@ -9,7 +9,7 @@ OPENROAD_TREE_RUN = openroad -exit -no_init -no_splash -threads 4
 PLACE_TIMING_REPAIR ?= 1
 export FLOW_OUT FLOW_RTL PLACE_TIMING_REPAIR
 
-.PHONY: synth floorplan pdn place cts groute droute eco final place-picture flow-check flow-clean scan scan-check FORCE
+.PHONY: synth floorplan pdn place cts groute droute eco final place-picture route-picture flow-check flow-clean scan scan-check FORCE
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its
@@ -91,6 +91,11 @@ place-picture: $(FLOW_OUT)/4_place.png
 
 $(FLOW_OUT)/4_place.png: $(FLOW_OUT)/4_place.odb flow/picture.py
 	python3 flow/picture.py $(FLOW_OUT)/4_place.def $@
+
+route-picture: $(FLOW_OUT)/6_final.png
+
+$(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.odb flow/picture.py
+	python3 flow/picture.py $(FLOW_OUT)/6_final.def $@
 
 # The check must pass on the placed design and fail on each bad case.
 flow-check: $(FLOW_OUT)/4_place.odb

@@ -22,6 +22,10 @@ reserves 0.3 / 0.05        groute       -0.361        -5.90        -0.222      0
 macros 2 um apart          clock tree   +0.136        0.000        +0.032      --        --         718,345     `route_first.rst`
 macros 2 um apart          routed       +0.157        0.000        -0.028      0         --         722,062     `route_first.rst`
 same, sign-off             sign-off     -0.128        -0.481       -0.040      0         3          722,062     `signoff_first.rst`
+clean rebuild of 6acd2b7   sign-off     -0.128        -0.481       -0.040      0         3          722,062     `route_second.rst`
+second run, repair at GRT  groute       -0.262        -33.2        +0.049      0         --         --          `route_second.rst`
+second run                 routed       -0.370        -0.370       +0.043      0         --         --          `route_second.rst`
+second run, sign-off       sign-off     -1.046        -3.046       +0.034      0         199        --          `route_second.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.
