@@ -70,7 +70,7 @@ soft reset (CTRL bit)   core datapath             synchronous, 64 core cycles fr
 ======================  ========================  ============================================================  =============
 
 - ``rst_n`` needs 100 ns to cover the release synchronizers of the slowest clock it clears (two stages of out_clk, 28.6 ns, plus the adc_clk pair, 20 ns) with margin, and one TCK period is not needed because the TAP has its own reset. The SRAM contents survive every reset.
-- Soft reset resets the detector, sample buffer, equalizer, sequence detector, deframer, frame buffer control and output stage. It leaves the register file, counters, SPI slave, TAP, MBIST controller and the ADC FIFO pointers alone. Clearing only the FIFO read pointer would change several Gray bits at once (1110 to 0000), and the write side could sample a pointer that is neither full nor empty and later replay stale beats. Instead, while soft reset is active the ADC side stops writing and the read side drains the FIFO and discards what it reads.
+- Soft reset resets the detector, sample buffer, equalizer, sequence detector, deframer, frame buffer control and output stage. It leaves the register file, counters, SPI slave, TAP, MBIST controller, the registers in the macro wrappers and the ADC FIFO pointers alone. Clearing only the FIFO read pointer would change several Gray bits at once (1110 to 0000), and the write side could sample a pointer that is neither full nor empty and later replay stale beats. Instead, while soft reset is active the ADC side stops writing and the read side drains the FIFO and discards what it reads.
 - The soft reset length is derived from the work it must cover: the stop request crosses into adc_clk through two stages (3 adc_clk cycles, 30 ns, 5 core cycles), the write pointer crosses back (3 core cycles), the FIFO of 8 entries drains (8 cycles), and the output stage sees the reset on its next out_clk edge (2 core cycles). That is 18 core cycles, and 64 leaves margin for the synchronizers' uncertainty.
 - Samples that arrive while a reset is active, and up to 4 adc_clk cycles after its release, are discarded. No port accepts a transfer while the logic behind it is in reset: ``out_valid`` is low during ``rst_n`` and soft reset, SPI transfers are ignored during ``rst_n``, and the TAP stays in Test-Logic-Reset during ``trst_n``.
 - The MBIST start toggle, its core-side synchronizer and its edge detector are reset by ``rst_n`` only. Resetting the toggle by ``trst_n`` would make an edge after an odd number of earlier starts and start an unrequested run, and resetting only the core-side copy would do the same in reverse.
@@ -95,6 +95,8 @@ deframer            ``deframer``, ``crc32``, ``frame_buffer``,       SFD, length
 control             ``spi_slave``, ``register_file``,                configuration, status, MBIST, clocks and resets
                     ``tap_controller``, ``mbist_controller``,
                     ``clock_reset``
+memories            ``sram_256x32``, ``sram_256x16``                 one wrapper per macro: clock gate, read register, BIST
+                                                                     port registers, BIST read check and fail bit
 ==================  ===============================================  =========================================================
 
 Slot and sample indices
@@ -199,9 +201,36 @@ Output stage
 MBIST
 ~~~~~
 
-- March C- (10N) runs on all eight macros in parallel through their BIST ports at 140 MHz: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one words. Each read is compared one cycle after the read register at the macro is loaded. A run takes 10 x 256 operations plus entry and exit, about 2,600 cycles (18.6 us).
-- The run is started through the TAP (MBIST_CTRL) by toggling a start bit in the tck domain. The toggle is synchronized into the core and its edge starts the run. The macro mask selects the macros tested, and a masked macro keeps its functional port.
-- A start waits until no frame is being sent or queued for output, so queued frames still leave and only frames still arriving are lost. The mask is sampled at the start. The controller then asserts the datapath soft reset, so ``out_valid`` stays low and ADC writes stop, waits two cycles with all functional enables low, raises ``A_BIST_EN``, runs the march, lowers all BIST enables, waits a cycle, lowers ``A_BIST_EN``, waits a cycle and releases the soft reset (held at least 64 cycles in all). Frames still buffered are lost. Reception resumes with the next burst that arrives after the release.
+March C- (10N) runs on all eight macros in parallel through their BIST ports at 140 MHz: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one words. ``mbist_controller`` issues one operation per cycle to every macro (write, read, address and one data bit, which on a read is the expected bit), and each macro wrapper checks its own reads.
+
+- Every BIST input of a wrapper ends on a register beside its macro, which drives the macro pins. These are the macro's BIST mode and enable, write, read, address, the data bit and the hold on the functional enable. An operation therefore reaches the macro pins one cycle after the controller issues it.
+- ``A_DOUT`` goes straight into the wrapper's read register on every cycle. The functional reader (sample buffer, survivor memory or frame buffer) and the BIST check both take that register.
+- A read that the macro samples on edge n is in the read register after edge n + 1. Its expected bit follows it through two registers in the wrapper, and the whole word is compared with it in the cycle after edge n + 1. A mismatch sets the wrapper's fail bit on edge n + 2, four cycles after the controller issued the read. The fail bit is sticky while MBIST holds the datapath and is 0 at all other times.
+- The controller takes the eight fail bits into its own status register once, after the last read has been checked, and ``done`` rises in the next cycle.
+
+The run is started through the TAP (MBIST_CTRL) by toggling a start bit in the tck domain. The toggle is synchronized into the core and its edge starts the run. The macro mask is sampled at the start and selects the macros tested. A masked macro keeps its functional port, never sees ``A_BIST_EN``, and reports a fail bit of 0.
+
+A start waits until no frame is being sent or queued for output, so queued frames still leave and only frames still arriving are lost. The controller then asserts the datapath soft reset and runs the sequence below. Edges are counted from the one on which the soft reset is asserted, and the macro pins are those of every tested macro.
+
+=====  ==============================================================================
+edge   event
+=====  ==============================================================================
+0      soft reset asserted: ``out_valid`` stays low and ADC writes stop
+1      ``A_MEN`` forced low at every macro
+3      ``A_BIST_EN`` rises
+4      ``A_BIST_MEN`` rises with the first operation, w0 at address 0
+4 + k  operation k (0 to 2,559) on the BIST pins, sampled by the macro on the next edge
+2564   ``A_BIST_MEN`` falls
+2565   ``A_BIST_EN`` falls
+2566   soft reset released, and the last read sets its fail bit
+2567   ``A_MEN`` free again, and the controller takes the fail bits
+2568   ``done`` rises and sets IRQ bit ``mbist``
+=====  ==============================================================================
+
+So the functional enables are low for two cycles before ``A_BIST_EN`` rises and for two cycles after it falls, and the BIST enables are low for one cycle on either side of both ``A_BIST_EN`` edges. The datapath stays in soft reset for 2,566 cycles, far beyond its minimum of 64. Frames still buffered are lost, and reception resumes with the next burst that arrives after the release.
+
+When the output is idle, the soft reset is asserted on the edge after the start is seen in the core, so ``done`` rises 2,569 core cycles (18.35 us) after that. The start toggle's synchronizer adds two or three cycles before it, and ``done`` needs two or three TCK cycles through its own synchronizer before MBIST_STATUS can capture it.
+
 - ``done`` and one fail bit per macro are status bits in the core domain. The fail bits are cleared at the start and are stable before ``done`` rises, and only ``done`` is synchronized into the tck domain. A start while a run is in progress is ignored.
 - Mask and fail bit order: bit 0 ``u_sample_ram0``, 1 ``u_sample_ram1``, 2 to 5 ``u_survivor_ram0`` to ``u_survivor_ram3``, 6 ``u_frame_ram0``, 7 ``u_frame_ram1``.
 

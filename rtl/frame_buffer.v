@@ -68,10 +68,8 @@ module frame_buffer (
   reg read_stage1_buffer;
   reg read_stage2;             // data on the macro outputs
   reg read_stage2_buffer;
-  reg landing_valid;           // data in the capture register
+  reg landing_valid;           // data in the wrapper's read register
   reg landing_buffer;
-  reg [31:0] capture0;
-  reg [31:0] capture1;
   reg next_valid;
   reg [31:0] next_word;
   reg current_valid;
@@ -282,16 +280,10 @@ module frame_buffer (
     end
   end
 
-  // READ DATA CAPTURE, STRAIGHT FROM THE MACROS
-  always @(posedge clk) begin
-    capture0 <= ram0_read_data;
-    capture1 <= ram1_read_data;
-  end
-
   // WORD REGISTERS
   always @(posedge clk) begin
     if (landing_valid)
-      next_word <= landing_buffer ? capture1 : capture0;
+      next_word <= landing_buffer ? ram1_read_data : ram0_read_data;
     if (refill)
       current_word <= next_word;
   end

@@ -16,14 +16,7 @@ module mbist_controller (
   output reg        bist_read,
   output reg [7:0]  bist_address,
   output reg        bist_data,
-  input      [31:0] sample_ram0_read_data,
-  input      [31:0] sample_ram1_read_data,
-  input      [15:0] survivor_ram0_read_data,
-  input      [15:0] survivor_ram1_read_data,
-  input      [15:0] survivor_ram2_read_data,
-  input      [15:0] survivor_ram3_read_data,
-  input      [31:0] frame_ram0_read_data,
-  input      [31:0] frame_ram1_read_data
+  input      [7:0]  macro_fail
 );
 
   localparam [2:0] IDLE        = 3'd0;
@@ -31,9 +24,8 @@ module mbist_controller (
   localparam [2:0] ENTRY       = 3'd2;
   localparam [2:0] SETUP       = 3'd3;
   localparam [2:0] MARCH       = 3'd4;
-  localparam [2:0] EXIT_ENABLE = 3'd5;
-  localparam [2:0] EXIT_MODE   = 3'd6;
-  localparam [2:0] FINISH      = 3'd7;
+  localparam [2:0] EXIT        = 3'd5;
+  localparam [2:0] FINISH      = 3'd6;
 
   // March elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
   localparam [2:0] LAST_ELEMENT = 3'd5;
@@ -42,7 +34,7 @@ module mbist_controller (
   reg         toggle_previous;
   wire        start;
   reg  [2:0]  state;
-  reg         entry_count;
+  reg  [1:0]  wait_count;
   reg  [7:0]  active_mask;
   reg  [2:0]  element;
   reg         second;                // second operation of a read-write pair
@@ -54,19 +46,6 @@ module mbist_controller (
   wire        descending;
   wire        last_address;
   wire        last_operation;
-  reg         read_issued;
-  reg         read_returned;
-  reg         expected_issued;
-  reg         expected_returned;
-  reg  [31:0] sample_ram0_data;
-  reg  [31:0] sample_ram1_data;
-  reg  [15:0] survivor_ram0_data;
-  reg  [15:0] survivor_ram1_data;
-  reg  [15:0] survivor_ram2_data;
-  reg  [15:0] survivor_ram3_data;
-  reg  [31:0] frame_ram0_data;
-  reg  [31:0] frame_ram1_data;
-  wire [7:0]  mismatch;
 
   // START DETECTION
   // The toggle, its synchronizer and this edge detector are cleared by the
@@ -111,16 +90,19 @@ module mbist_controller (
   end
 
   // CONTROL
-  // The datapath is held in soft reset two cycles before A_BIST_EN rises and
-  // one cycle after it falls, and the BIST enables are low for one cycle on
-  // either side of both A_BIST_EN edges.
+  // Every BIST signal passes one register in the macro wrapper, and so does
+  // the hold on the functional enables. At the macro pins the functional
+  // enables are low two cycles before A_BIST_EN rises, the BIST enables are
+  // low one cycle on either side of both A_BIST_EN edges, and the soft reset
+  // ends one cycle after A_BIST_EN falls.
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state           <= IDLE;
-      entry_count     <= 1'b0;
+      wait_count      <= 2'd0;
       active_mask     <= 8'd0;
       soft_reset_hold <= 1'b0;
       done            <= 1'b0;
+      fail            <= 8'd0;
       finished        <= 1'b0;
       bist_mode       <= 8'd0;
       bist_enable     <= 8'd0;
@@ -138,20 +120,22 @@ module mbist_controller (
             state       <= WAIT_OUTPUT;
             active_mask <= mask;
             done        <= 1'b0;
+            fail        <= 8'd0;
           end
         end
         WAIT_OUTPUT: begin
-          entry_count <= 1'b0;
           if (!sending) begin
             state           <= ENTRY;
             soft_reset_hold <= 1'b1;
           end
         end
         ENTRY: begin
-          entry_count <= 1'b1;
-          if (entry_count) begin
-            state     <= SETUP;
-            bist_mode <= active_mask;
+          if (wait_count == 2'd1) begin
+            state      <= SETUP;
+            wait_count <= 2'd0;
+            bist_mode  <= active_mask;
+          end else begin
+            wait_count <= wait_count + 2'd1;
           end
         end
         SETUP: begin
@@ -166,7 +150,7 @@ module mbist_controller (
         end
         MARCH: begin
           if (last_operation) begin
-            state       <= EXIT_ENABLE;
+            state       <= EXIT;
             bist_enable <= 8'd0;
             bist_write  <= 1'b0;
             bist_read   <= 1'b0;
@@ -179,13 +163,19 @@ module mbist_controller (
             bist_data    <= next_read ? ~next_element[0] : next_element[0];
           end
         end
-        EXIT_ENABLE: begin
-          state     <= EXIT_MODE;
-          bist_mode <= 8'd0;
-        end
-        EXIT_MODE: begin
-          state           <= FINISH;
-          soft_reset_hold <= 1'b0;
+        EXIT: begin
+          // The last read sets its wrapper's fail bit on the third edge after
+          // the enables fall here, and the wrapper clears that bit on the
+          // second edge after the hold ends, so the bits are taken between.
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd0)
+            bist_mode <= 8'd0;
+          if (wait_count == 2'd2)
+            soft_reset_hold <= 1'b0;
+          if (wait_count == 2'd3) begin
+            state <= FINISH;
+            fail  <= macro_fail;
+          end
         end
         default: begin
           state    <= IDLE;
@@ -197,51 +187,5 @@ module mbist_controller (
   end
 
   assign running = state != IDLE;
-
-  // READ CHECK
-  // Read data is registered straight from the macros and compared in the
-  // next cycle, because the macro access time leaves no room for the compare.
-  always @(posedge clk) begin
-    sample_ram0_data   <= sample_ram0_read_data;
-    sample_ram1_data   <= sample_ram1_read_data;
-    survivor_ram0_data <= survivor_ram0_read_data;
-    survivor_ram1_data <= survivor_ram1_read_data;
-    survivor_ram2_data <= survivor_ram2_read_data;
-    survivor_ram3_data <= survivor_ram3_read_data;
-    frame_ram0_data    <= frame_ram0_read_data;
-    frame_ram1_data    <= frame_ram1_read_data;
-  end
-
-  always @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      read_issued       <= 1'b0;
-      read_returned     <= 1'b0;
-      expected_issued   <= 1'b0;
-      expected_returned <= 1'b0;
-    end else begin
-      read_issued       <= bist_read;
-      read_returned     <= read_issued;
-      expected_issued   <= bist_data;
-      expected_returned <= expected_issued;
-    end
-  end
-
-  assign mismatch[0] = |(sample_ram0_data ^ {32{expected_returned}});
-  assign mismatch[1] = |(sample_ram1_data ^ {32{expected_returned}});
-  assign mismatch[2] = |(survivor_ram0_data ^ {16{expected_returned}});
-  assign mismatch[3] = |(survivor_ram1_data ^ {16{expected_returned}});
-  assign mismatch[4] = |(survivor_ram2_data ^ {16{expected_returned}});
-  assign mismatch[5] = |(survivor_ram3_data ^ {16{expected_returned}});
-  assign mismatch[6] = |(frame_ram0_data ^ {32{expected_returned}});
-  assign mismatch[7] = |(frame_ram1_data ^ {32{expected_returned}});
-
-  always @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
-      fail <= 8'd0;
-    else if (state == IDLE && start)
-      fail <= 8'd0;
-    else if (read_returned)
-      fail <= fail | (mismatch & active_mask);
-  end
 
 endmodule

@@ -314,8 +314,7 @@ module sample_buffer #(
 
     // READ PIPELINE
     // Stage 1 holds the macro access, stage 2 the macro output and stage 3
-    // its capture register. The macro outputs go straight into flops
-    // because their clock-to-output takes most of the cycle.
+    // the read register in the macro's wrapper.
     reg [2:0]  stage_valid;
     reg [2:0]  stage_macro;
     reg [2:0]  stage_bank;
@@ -325,8 +324,6 @@ module sample_buffer #(
     reg [2:0]  stage_tag;
     reg [2:0]  stage_load;
     reg [2:0]  stage_phase;
-    reg [31:0] capture_even;
-    reg [31:0] capture_odd;
     reg [15:0] upper_hold;
     wire [31:0] captured_word;
 
@@ -388,11 +385,9 @@ module sample_buffer #(
         end
     end
 
-    assign captured_word = stage_bank[2] ? capture_odd : capture_even;
+    assign captured_word = stage_bank[2] ? ram1_read_data : ram0_read_data;
 
     always @(posedge clk) begin
-        capture_even <= ram0_read_data;
-        capture_odd <= ram1_read_data;
         if (stage_macro[2]) begin
             read_samples <= stage_half[2] ? captured_word[31:16] : captured_word[15:0];
             upper_hold <= captured_word[31:16];

@@ -193,20 +193,6 @@ module survivor_memory (
         step_bank <= read_bank;
     end
 
-    // Read data goes straight into flops, because the macro's clock to
-    // output leaves no room for a mux in front of them.
-    reg [15:0] bank_word0;
-    reg [15:0] bank_word1;
-    reg [15:0] bank_word2;
-    reg [15:0] bank_word3;
-
-    always @(posedge clk) begin
-        bank_word0 <= ram0_read_data;
-        bank_word1 <= ram1_read_data;
-        bank_word2 <= ram2_read_data;
-        bank_word3 <= ram3_read_data;
-    end
-
     wire [1:0] trace_bank = step_bank + 2'd3;
     wire [1:0] decode_bank = step_bank + 2'd1;
 
@@ -215,19 +201,19 @@ module survivor_memory (
 
     always @(*) begin
         case (trace_bank)
-            2'd0: trace_word = bank_word0;
-            2'd1: trace_word = bank_word1;
-            2'd2: trace_word = bank_word2;
-            default: trace_word = bank_word3;
+            2'd0: trace_word = ram0_read_data;
+            2'd1: trace_word = ram1_read_data;
+            2'd2: trace_word = ram2_read_data;
+            default: trace_word = ram3_read_data;
         endcase
     end
 
     always @(*) begin
         case (decode_bank)
-            2'd0: decode_word = bank_word0;
-            2'd1: decode_word = bank_word1;
-            2'd2: decode_word = bank_word2;
-            default: decode_word = bank_word3;
+            2'd0: decode_word = ram0_read_data;
+            2'd1: decode_word = ram1_read_data;
+            2'd2: decode_word = ram2_read_data;
+            default: decode_word = ram3_read_data;
         endcase
     end
 

@@ -130,6 +130,7 @@ module yambol_rx_core #(
   wire        bist_read;
   wire [7:0]  bist_address;
   wire        bist_data;
+  wire [7:0]  macro_fail;
 
   // MEMORY PORTS
   wire        sample_ram0_enable;
@@ -534,152 +535,169 @@ module yambol_rx_core #(
     .bist_read               (bist_read),
     .bist_address            (bist_address),
     .bist_data               (bist_data),
-    .sample_ram0_read_data   (sample_ram0_read_data),
-    .sample_ram1_read_data   (sample_ram1_read_data),
-    .survivor_ram0_read_data (survivor_ram0_read_data),
-    .survivor_ram1_read_data (survivor_ram1_read_data),
-    .survivor_ram2_read_data (survivor_ram2_read_data),
-    .survivor_ram3_read_data (survivor_ram3_read_data),
-    .frame_ram0_read_data    (frame_ram0_read_data),
-    .frame_ram1_read_data    (frame_ram1_read_data)
+    .macro_fail              (macro_fail)
   );
 
   // MEMORIES
-  // Functional enables are forced low while MBIST holds the datapath, so
-  // that A_BIST_EN never changes next to a functional access.
+  // Each wrapper registers the BIST signals and the hold on its functional
+  // enable beside the macro, and returns its own fail bit.
   sram_256x32 u_sample_ram0 (
     .clk             (core_clk),
-    .enable          (sample_ram0_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (sample_ram0_enable),
     .write           (sample_ram0_write),
     .read            (sample_ram0_read),
     .address         (sample_ram0_address),
     .write_data      (sample_ram0_write_data),
     .read_data       (sample_ram0_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[0]),
     .bist_enable     (bist_enable[0]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({32{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[0]),
     .test_enable     (scan_en)
   );
 
   sram_256x32 u_sample_ram1 (
     .clk             (core_clk),
-    .enable          (sample_ram1_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (sample_ram1_enable),
     .write           (sample_ram1_write),
     .read            (sample_ram1_read),
     .address         (sample_ram1_address),
     .write_data      (sample_ram1_write_data),
     .read_data       (sample_ram1_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[1]),
     .bist_enable     (bist_enable[1]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({32{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[1]),
     .test_enable     (scan_en)
   );
 
   sram_256x16 u_survivor_ram0 (
     .clk             (core_clk),
-    .enable          (survivor_ram0_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (survivor_ram0_enable),
     .write           (survivor_ram0_write),
     .read            (survivor_ram0_read),
     .address         (survivor_ram0_address),
     .write_data      (survivor_ram0_write_data),
     .read_data       (survivor_ram0_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[2]),
     .bist_enable     (bist_enable[2]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({16{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[2]),
     .test_enable     (scan_en)
   );
 
   sram_256x16 u_survivor_ram1 (
     .clk             (core_clk),
-    .enable          (survivor_ram1_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (survivor_ram1_enable),
     .write           (survivor_ram1_write),
     .read            (survivor_ram1_read),
     .address         (survivor_ram1_address),
     .write_data      (survivor_ram1_write_data),
     .read_data       (survivor_ram1_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[3]),
     .bist_enable     (bist_enable[3]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({16{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[3]),
     .test_enable     (scan_en)
   );
 
   sram_256x16 u_survivor_ram2 (
     .clk             (core_clk),
-    .enable          (survivor_ram2_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (survivor_ram2_enable),
     .write           (survivor_ram2_write),
     .read            (survivor_ram2_read),
     .address         (survivor_ram2_address),
     .write_data      (survivor_ram2_write_data),
     .read_data       (survivor_ram2_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[4]),
     .bist_enable     (bist_enable[4]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({16{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[4]),
     .test_enable     (scan_en)
   );
 
   sram_256x16 u_survivor_ram3 (
     .clk             (core_clk),
-    .enable          (survivor_ram3_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (survivor_ram3_enable),
     .write           (survivor_ram3_write),
     .read            (survivor_ram3_read),
     .address         (survivor_ram3_address),
     .write_data      (survivor_ram3_write_data),
     .read_data       (survivor_ram3_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[5]),
     .bist_enable     (bist_enable[5]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({16{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[5]),
     .test_enable     (scan_en)
   );
 
   sram_256x32 u_frame_ram0 (
     .clk             (core_clk),
-    .enable          (frame_ram0_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (frame_ram0_enable),
     .write           (frame_ram0_write),
     .read            (frame_ram0_read),
     .address         (frame_ram0_address),
     .write_data      (frame_ram0_write_data),
     .read_data       (frame_ram0_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[6]),
     .bist_enable     (bist_enable[6]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({32{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[6]),
     .test_enable     (scan_en)
   );
 
   sram_256x32 u_frame_ram1 (
     .clk             (core_clk),
-    .enable          (frame_ram1_enable & ~mbist_hold),
+    .reset_n         (core_reset_n),
+    .enable          (frame_ram1_enable),
     .write           (frame_ram1_write),
     .read            (frame_ram1_read),
     .address         (frame_ram1_address),
     .write_data      (frame_ram1_write_data),
     .read_data       (frame_ram1_read_data),
+    .bist_hold       (mbist_hold),
     .bist_mode       (bist_mode[7]),
     .bist_enable     (bist_enable[7]),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data ({32{bist_data}}),
+    .bist_data       (bist_data),
+    .bist_fail       (macro_fail[7]),
     .test_enable     (scan_en)
   );
 
