@@ -1,6 +1,6 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
 
-.PHONY: all test check model cases early ci signoff scan-final handoff clean
+.PHONY: all test check model cases early ci signoff scan-final timing-compare timing-compare-cases handoff clean
 
 all: place
 
@@ -31,7 +31,8 @@ ci: check model flow-check early
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
 # measure. Every own check runs even when an earlier one fails.
-OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases
+OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
+  timing-compare timing-compare-cases
 
 # The verdict of each is kept, and the target fails if sign-off or any own check failed.
 signoff: $(FLOW_OUT)/6_final.gds
@@ -44,6 +45,27 @@ signoff: $(FLOW_OUT)/6_final.gds
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb
 	$(SCAN_SHIFT) --netlist $(FLOW_OUT)/6_final.v --out $(SCAN_OUT)/final
+
+# FLOW AGAINST SIGN-OFF
+# The flow's routed timing must read as sign-off's within 2% of the core period at the
+# 20 worst setup and hold endpoints of the functional mode.
+SIGNOFF_TIMING := build/signoff/yambol_rx/timing/func
+COMPARE_TIMING = python3 scripts/compare_timing.py
+COMPARE_CASES = tests/cases/compare_timing
+
+timing-compare:
+	$(COMPARE_TIMING) --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --flow-slow $(FLOW_OUT)/6_final_slow_endpoints.tsv \
+	  --flow-fast $(FLOW_OUT)/6_final_fast_endpoints.tsv --table build/signoff/timing_compare.rst
+
+timing-compare-cases:
+	mkdir -p build/signoff
+	$(COMPARE_TIMING) --signoff-slow $(COMPARE_CASES)_signoff_slow.tsv --signoff-fast $(COMPARE_CASES)_signoff_fast.tsv \
+	  --flow-slow $(COMPARE_CASES)_flow_slow.tsv --flow-fast $(COMPARE_CASES)_flow_fast.tsv
+	! $(COMPARE_TIMING) --signoff-slow $(COMPARE_CASES)_signoff_slow.tsv --signoff-fast $(COMPARE_CASES)_signoff_fast.tsv \
+	  --flow-slow $(COMPARE_CASES)_flow_slow_optimistic.tsv --flow-fast $(COMPARE_CASES)_flow_fast.tsv \
+	  > build/signoff/timing_compare_optimistic.log
+	grep -q "^FAIL 1 endpoints" build/signoff/timing_compare_optimistic.log
 
 clean:
 	rm -rf build/flow build/signoff

@@ -66,7 +66,20 @@ macro                                orientation  place
 ``u_frame_ram1``                     MX           below it, pins facing a shared 50 um channel
 ===================================  ===========  ======================================================
 
-The channel between the two macros of a stack carries the pins of both. Global placement fills each channel to 63 to 66%, and after the clock tree and its repairs the rows next to the pins are 81 to 94% full, so the antenna diodes that routing adds beside each macro pin find no room there and are legalized 70 to 135 um (median) away. A partial blockage of 50% over each channel in global placement was tried in the second routed run: the channels held 38 and 41% of their row area, and the diodes came to 18 um (median) from their pins, but the clock tree built on that placement spread the registers' clocks 0.26 ns further and left a setup miss of 0.3 ns after the tree. The blockage is not used, and the slew and load of the macro nets are repaired on the global routes instead.
+The channel between the two macros of a stack carries the pins of both.
+
+Macro antenna diodes
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM abstracts carry no antenna values, so neither the router nor ``check_antennas`` can see the gate area that a long wire charges at a macro input, and both pass nets that may break the rule in the GDS. We therefore keep a diode (``sg13g2_antennanp``) beside every driven macro input, and beside every gate that a macro output drives over more than 50 um. This is a design decision, taken because the abstracts cannot show the rule, and it stands whatever a check reports. Tied inputs take none. The macro clock pins take none, because each is driven by the macro's own clock gate a few microns away.
+
+The rows next to the pins in the stack channels fill to 81 to 94% after the clock tree and its repairs, so diodes added after placement were legalized far from their pins (median 56 um, 406 of 566 beyond 30 um, in the second routed run), and the detour made the macro pins the worst slews of the chip. Three arrangements were judged:
+
+- A partial blockage of 50% over each channel in global placement brought the diodes to 18 um (median), but the clock tree built on that placement spread the registers' clocks 0.26 ns further and left a setup miss of 0.3 ns after the tree.
+- Legalizing the diodes after the tree, as before, kept the tree but not the distance.
+- The diodes of the macro inputs are now placed and fixed before global placement, in the free sites nearest each pin, and the placer packs the logic around them. The gates that a macro drives get theirs on the global routes, where the lengths of their nets are known.
+
+We keep the third. On the placement of the second routed run's netlist, the 528 input diodes stood 15.7 um (median) from their pin centres, 21.3 um at worst and none beyond 30 um, of which 10 um is the macro halo. Setup after the tree was +0.021 ns, against -0.147 ns with the diodes added late.
 
 Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
 

@@ -71,3 +71,11 @@ foreach clock {core_clk adc_clk tck} {
   puts $handle "register_arrival_$clock [llength $arrivals] min [format %.3f $low] mean [format %.3f $mean] max [format %.3f $high] spread [format %.3f [expr {$high - $low}]] latest $latest"
 }
 close $handle
+
+# ENDPOINTS
+# The worst endpoints, one line each, for the comparison with sign-off's timing.
+set handle [open $out/${stage}_${corner}_endpoints.tsv w]
+foreach path_end [find_timing_paths -path_delay $check -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+  puts $handle "[get_full_name [[$path_end vertex] pin]]\t[format %.6f [expr {[$path_end slack] * 1e9}]]"
+}
+close $handle

@@ -31,10 +31,7 @@ set fillers [lmap name {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_verilog -remove_cells $fillers $out/6_final.v
 
 # EXTRACTION
-# One set of extraction rules serves both corners of the flow's own reports.
+# The flow's own reports read sign-off's parasitics at each corner.
 source flow/rc.tcl
-set_extraction_cuts
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/6_final.spef
+write_signoff_parasitics $out/6_final
 report_design_area

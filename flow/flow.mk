@@ -27,13 +27,13 @@ endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,place,flow/place.tcl flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/diodes.tcl flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/repair.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
-$(eval $(call content_stamp,groute,flow/route.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,groute,flow/route.tcl flow/diodes.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,antenna,flow/antenna.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,final,flow/final.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -77,10 +77,21 @@ $(FLOW_OUT)/6_1_route.odb: $(FLOW_OUT)/6_groute.odb $(STAMPS)/droute.sha256
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_1_route.odb $(STAMPS)/antenna.sha256
 	$(OPENROAD_RUN) flow/antenna.tcl -log $(FLOW_OUT)/6_route.log
 
-# The routed database is timed on extracted parasitics, setup and then hold.
+# ECO rounds on the routed database, each timed on sign-off's parasitics from an
+# extraction of its own, until a round finds nothing to repair.
+ECO_ROUNDS := 1 2 3
+
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_route.odb $(STAMPS)/eco.sha256
-	ECO_IN=6_route ECO_OUT=6_eco_setup CORNER=slow $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco_setup.log
-	ECO_IN=6_eco_setup ECO_OUT=6_eco CORNER=fast $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco.log
+	cp $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/6_eco_0.odb
+	rm -f $(FLOW_OUT)/6_eco_*.clean
+	for round in $(ECO_ROUNDS); do \
+	  previous=6_eco_$$((round - 1)); \
+	  STAGE=$$previous $(OPENROAD_RUN) flow/extract.tcl -log $(FLOW_OUT)/$${previous}_extract.log || exit 1; \
+	  ECO_IN=$$previous ECO_OUT=6_eco_$$round $(OPENROAD_RUN) flow/eco.tcl -log $(FLOW_OUT)/6_eco_$$round.log || exit 1; \
+	  last=6_eco_$$round; \
+	  test -e $(FLOW_OUT)/6_eco_$$round.clean && break; \
+	done; \
+	cp $(FLOW_OUT)/$$last.odb $@
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_eco.odb $(STAMPS)/final.sha256
 	$(OPENROAD_RUN) flow/final.tcl -log $(FLOW_OUT)/6_final.log

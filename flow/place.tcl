@@ -42,6 +42,14 @@ foreach lower $macros {
   }
 }
 
+# MACRO PIN DIODES
+source flow/diodes.tcl
+set pin_diodes [place_pin_diodes]
+global_connect
+lassign [diode_distances $pin_diodes] count median worst far
+puts [format "macro pin diodes: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
+  $count $median $worst $far]
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
@@ -96,6 +104,7 @@ proc channel_density {box} {
   }
   return [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
 }
+puts $handle [format "macro_pin_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $count $median $worst $far]
 foreach box $channel_boxes {
   puts $handle "stack_channel_density_pct [format %.1f [channel_density $box]] at [lmap v [lrange $box 0 1] {expr {$v / 1000.0}}]"
 }

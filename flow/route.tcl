@@ -20,78 +20,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
 # MACRO ANTENNAS
-# The macros' abstracts carry no antenna values, so check_antennas passes nets across
-# their edges that break the rule in the GDS. A diode goes beside every macro input
-# and beside every gate that a macro drives. Tied inputs and nets shorter than 50 um
-# get none, because a diode on every pin crowded the west stack channel into overflow.
+# The macro inputs got their diodes before placement. The gates that a macro drives get
+# theirs here, where the lengths of their nets are known.
+source flow/diodes.tcl
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc tied {net} {
-  global tie_high tie_low
-  set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $ties} {
-      return 1
-    }
-  }
-  return 0
-}
-proc short {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  expr {$span / double([[ord::get_db_tech] getDbUnitsPerMicron]) < 50.0}
-}
-set diode_targets {}
-proc add_diode {net x y} {
-  global block diode_master diodes diode_targets
-  set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  lappend diode_targets $diode $x $y
-  incr diodes
-}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach pin [$macro getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [short $net]} continue
-    if {[$pin isInputSignal] && ![tied $net]} {
-      lassign [$pin getAvgXY] found x y
-      add_diode $net $x $y
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "macro diodes: $diodes"
+set load_diodes [add_load_diodes]
 global_connect
 detailed_placement
 check_placement -verbose
-
-# How far legalization took each diode from the pin it guards.
-set diode_distances {}
-foreach {diode x y} $diode_targets {
-  lassign [$diode getLocation] placed_x placed_y
-  lappend diode_distances [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double([$block getDbUnitsPerMicron])}]
-}
-set diode_distances [lsort -real $diode_distances]
-set diode_median [lindex $diode_distances [expr {[llength $diode_distances] / 2}]]
-set diode_far [llength [lmap d $diode_distances {expr {$d > 30.0 ? $d : [continue]}}]]
-puts [format "macro diodes: median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
-  $diode_median [lindex $diode_distances end] $diode_far]
+lassign [diode_distances $load_diodes] diodes diode_median diode_worst diode_far
+puts [format "macro load diodes: %d, median %.1f um from their gates, worst %.1f um, %d beyond 30 um" \
+  $diodes $diode_median $diode_worst $diode_far]
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The
@@ -112,14 +51,15 @@ check_antennas -report_file $out/6_groute_antenna.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load are repaired on the routes, where the long nets to the macro pins and
-# the macro diodes show, and setup and hold after them. Cells that move are routed again.
-# Global routes read setup about 0.4 ns worse than extraction does (first routed run:
-# -0.513 ns here, -0.128 ns at sign-off), so the setup repair takes only the paths that
-# would miss after extraction, with 0.15 ns to spare: those under -0.25 ns here. A second
-# slew and load repair takes what the first left (45 macro pins over their slew limit in
-# the second routed run; 31 after the second pass), and its buffers lengthen the MBIST
-# data tree to the macros (-0.27 to -0.51 ns), so setup is repaired once more after it.
-set groute_setup_margin -0.25
+# the macro diodes show, then setup and hold, and slew and load last, so that no pin
+# leaves this stage over its limit. Cells that move are routed again. On the second
+# routed run's database, the macro input pins' slew after extraction at sign-off's
+# maximum RC was 1.07 times the global-route estimate at the median and 1.68 times at
+# the 90th percentile, so slew is repaired to 60% of each limit here. Setup is repaired
+# to zero slack, and the ECO rounds on the routed database take what is left.
+set groute_slew_margin 40
+set groute_cap_margin 20
+set groute_setup_margin 0.0
 proc report_summary {label} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
   set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]
@@ -127,23 +67,24 @@ proc report_summary {label} {
   puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns, slew violations %d, capacitance violations %d" \
     $label $setup $tns $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+# With the pin diodes in place, an incremental route after the hold repair stopped on
+# overflow at the west stack channel's mouth (GRT-0232). It now goes on, and detailed
+# routing has to clear what is left.
 proc reroute_moved {} {
   global_route -start_incremental
   global_connect
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 estimate_parasitics -global_routing
 report_summary "global route"
-repair_design
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 reroute_moved
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin 0.05
 reroute_moved
-repair_design
-reroute_moved
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $groute_setup_margin
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 reroute_moved
 report_summary "repaired"
 
@@ -156,9 +97,8 @@ set handle [open $out/6_groute_summary.rpt w]
 puts $handle "setup_wns_slow [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "setup_tns_slow [format %.3f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "hold_wns_fast [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]"
-puts $handle "macro_diodes $diodes"
-puts $handle [format "macro_diode_distance_um median %.1f worst %.1f beyond_30um %d" $diode_median \
-  [lindex $diode_distances end] $diode_far]
+puts $handle [format "macro_load_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $diodes \
+  $diode_median $diode_worst $diode_far]
 close $handle
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_groute_electrical.rpt

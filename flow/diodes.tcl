@@ -1,0 +1,139 @@
+# MACRO ANTENNA DIODES
+# The macros' abstracts carry no antenna values, so check_antennas passes nets across
+# their edges that break the rule in the GDS. A diode stands beside every macro input
+# and beside every gate that a macro drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc tied {net} {
+  global tie_high tie_low
+  set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $ties} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc short {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {$span / double([[ord::get_db_tech] getDbUnitsPerMicron]) < 50.0}
+}
+
+proc add_diode {net x y status kind {orient R0}} {
+  global diode_master diode_count
+  set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_${kind}_diode_$diode_count]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus $status
+  [$diode findITerm A] connect $net
+  incr diode_count
+  return $diode
+}
+
+# Distances in um from each diode's centre to the pin it guards: median, worst, and
+# how many lie beyond 30 um.
+proc diode_distances {pairs} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set distances {}
+  foreach {diode x y} $pairs {
+    set box [$diode getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lappend distances [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / $dbu}]
+  }
+  if {[llength $distances] == 0} {
+    return {0 0 0 0}
+  }
+  set distances [lsort -real $distances]
+  set far [llength [lmap d $distances {expr {$d > 30.0 ? $d : [continue]}}]]
+  list [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far
+}
+
+# PIN DIODES
+# Placed and fixed before global placement, in the free sites nearest each macro input,
+# so the logic that crowds the stack channels cannot push them away from the pins.
+# The macro clocks come from a gate beside each macro and take no diode.
+proc place_pin_diodes {} {
+  global diode_master
+  set block [ord::get_db_block]
+  set width [$diode_master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
+  }
+  set taken {}
+  set pairs {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal] || [tied $net]} continue
+      if {[string match *CLK [[$pin getMTerm] getName]]} continue
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set best {}
+      foreach entry $rows {
+        lassign $entry row x0 y0 x1 y1 step
+        set dy [expr {abs(($y0 + $y1) / 2.0 - $pin_y)}]
+        if {$best ne "" && $dy >= [lindex $best 0]} continue
+        set start [expr {$x0 + int(round(($pin_x - $width / 2.0 - $x0) / double($step))) * $step}]
+        for {set k 0} {$k < 400} {incr k} {
+          set x [expr {$start + (($k % 2) ? -1 : 1) * (($k + 1) / 2) * $step}]
+          if {$x < $x0 || $x + $width > $x1} continue
+          set free 1
+          for {set s $x} {$s < $x + $width} {incr s $step} {
+            if {[dict exists $taken "$row $s"]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          set cost [expr {$dy + abs($x + $width / 2.0 - $pin_x)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $x $y0]
+          }
+          break
+        }
+      }
+      if {$best eq ""} {
+        error "no free site for a diode beside [$macro getName]/[[$pin getMTerm] getName]"
+      }
+      lassign $best cost row x y
+      for {set s $x} {$s < $x + $width} {incr s [[$row getSite] getWidth]} {
+        dict set taken "$row $s" 1
+      }
+      set diode [add_diode $net $x $y FIRM pin [$row getOrient]]
+      lappend pairs $diode $pin_x $pin_y
+    }
+  }
+  return $pairs
+}
+
+# LOAD DIODES
+# Beside every gate that a macro drives across more than 50 um, after placement.
+proc add_load_diodes {} {
+  set pairs {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal] || [short $net]} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [$load getAvgXY] found x y
+          lappend pairs [add_diode $net $x $y PLACED load] $x $y
+        }
+      }
+    }
+  }
+  return $pairs
+}
