@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/layout_check.mk
 include flow/sim_check.mk
 include flow/handoff.mk
--include tb/mbist.mk
+include tb/mbist.mk
 
 # FUNCTION
 # the project's test command: lock, design, every bench run on the RTL, mutants and coverage
@@ -25,14 +25,15 @@ cases:
 early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
-# CI: function, model, flow through placement, floorplan targets, early sign-off
-ci: check model flow-check early
+# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off
+ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
 # measure. Every own check runs even when an earlier one fails.
 OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
-  timing-compare timing-compare-cases
+  timing-compare timing-compare-cases mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases \
+  pin-list-check
 
 # The verdict of each is kept, and the target fails if sign-off or any own check failed.
 signoff: $(FLOW_OUT)/6_final.gds
