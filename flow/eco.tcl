@@ -58,7 +58,9 @@ proc report_summary {label} {
 read_spef -corner slow $out/${eco_in}_slow.spef
 read_spef -corner fast $out/${eco_in}_fast.spef
 lassign [report_summary "$eco_in routed"] setup hold electrical
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+set antennas [check_antennas]
+puts "$eco_in: $antennas nets over the antenna ratio"
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} {
   puts "$eco_in: nothing to repair"
   file copy -force $out/$eco_in.odb $out/$eco_out.odb
   close [open $out/$eco_out.clean w]
@@ -69,6 +71,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# ANTENNAS
+# Nets that the last round routed again can break the rule. Their diodes join this
+# round's changes, so that one detailed route serves both.
+if {$antennas > 0} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+}
 
 # The next drive strength of a cell's family (sg13g2_buf_2 to sg13g2_buf_4), if any.
 proc larger_cell {master} {
@@ -203,17 +213,6 @@ filler_placement $fillers
 global_connect
 detailed_route -output_drc $out/${eco_out}_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
 
-# ANTENNAS
-# Rerouted nets can break the rule again.
-set repairs 0
-while {[check_antennas] > 0 && $repairs < 3} {
-  remove_fillers
-  repair_antennas -ratio_margin 10
-  filler_placement $fillers
-  global_connect
-  detailed_route -output_drc $out/${eco_out}_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-  incr repairs
-}
 check_antennas -report_file $out/${eco_out}_antenna.rpt
 global_connect
 write_db $out/$eco_out.odb
