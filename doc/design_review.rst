@@ -3,6 +3,8 @@ Yambol-RX design review
 
 The plan was read against the requirements in two rounds, by readers who had no part in writing it, each working concrete cases through it. Every accepted case changed the specification before the RTL was written, and each is covered by a named bench run or sign-off check. The second round (S1 to S4) was a reading of the plan and requirements only, and nothing was run for it.
 
+The last column names the run in which each check ran. The first sign-off run is ``runs/signoff_first.rst`` (routed database of 53b0e02) and the second routed run is ``runs/route_second.rst`` (2e2c589), and both predate the MBIST change below. A bench run named for both passed on the RTL and, in ``gatesim``, on the synthesized and final netlists. The bench's twelve runs also ran on the RTL of the MBIST change in the mutant run recorded in the testbench notes (Surviving mutants), which needs every run to pass with no mutant. No run record holds a netlist of that RTL yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -16,74 +18,141 @@ The plan was read against the requirements in two rounds, by readers who had no 
      - Training over the whole preamble with replay from its start costs 512 per pass plus S cycles per burst against 1.4 S arriving. Back-to-back 6-byte bursts (768 slots) overrun the 1024-slot ring within three bursts, and two passes overrun even a lone burst.
      - serious
      - One LMS pass from the burst mark, then replay from the last preamble symbol, so a burst costs about S + 16 cycles. The ring holds at most 959 slots at the end of training, and the specification bounds the previous burst's tail.
-     - bench ``workload`` (no drop, one slot per backlogged cycle), ``overrun`` (drop counter moves)
+     - bench ``workload`` (no drop, one slot per backlogged cycle), ``overrun`` (drop counter moves), both sign-off runs
    * - R2
      - Sixteen payload bytes of 0x00 (or of 0xFF) are 32 symbols of value 0, a preamble. The correlator peaks inside the frame, the equalizer retrains on payload and the frame fails its CRC.
      - serious
      - A burst starts only on a correlation peak followed by the SFD, judged by hard decisions at the found phase, and a candidate inside a frame of known length is ignored. A candidate seen before the length is known waits for it.
-     - bench ``zeros``
+     - bench ``zeros``, both sign-off runs
    * - R3
      - A 1024-byte frame is still being sent (2048 cycles) while the next 6-byte frame fills the other buffer, and the third frame arrives with no buffer free.
      - serious
      - A new frame may be written into the buffer being sent, each word held behind the output's read address.
-     - bench ``buffers``
+     - bench ``buffers``, both sign-off runs
    * - R4
      - IR drop judged at the workload's average power, where the datapath is busy 74% of cycles, reads about 1.8 to 1.9% at full-rate power and 2.2 to 2.4% at 1.25 times it.
      - serious
      - Power is taken over one retrain and its catch-up, marked by the ``burst`` pin and printed by the workload run, and the grid is derived from that power.
-     - sign-off ``power`` and ``ir`` with that window
+     - sign-off ``power`` and ``ir`` with that window: 78.1 mW and 1.39% (VDD) in the first sign-off run, 78.4 mW and 1.40% (VDD) in the second routed run, against 1.6%
    * - R5
      - Soft reset clears the FIFO read pointer, which changes three Gray bits at once. The write side can see a pointer that is neither full nor empty and replay stale beats after release.
      - moderate
      - Soft reset leaves both FIFO pointers alone. The writer stops and the reader drains and discards, and the 64-cycle length covers the stop crossing and the drain.
-     - bench ``soft_reset``, ``resets``
+     - bench ``soft_reset``, ``resets``, both sign-off runs. The soft reset sweep over the FIFO stop and drain came later and has run on the RTL only
    * - R6
      - TCK registers inside a balanced chain shift at another rate than the tester clock, or not at all while ``trst_n`` holds them, so the chain's bit stream slips.
      - moderate
      - Every ``tck`` flop stays out of scan, listed with its reason, and the TAP is tested through its port.
-     - scan shift simulation on the final netlist (not built yet), bench ``mbist``
+     - ``make scan-final`` on the final netlist of the first pass, 8 of 8 chains in 710 cycles, with ``make layout-check`` finding only ``tck`` flops off the chains (``runs/route_first.rst``), and both again in ``make signoff`` on the clean rebuild of 6acd2b7 (``runs/route_second.rst``). Not run on the second run's database. Bench ``mbist``, both sign-off runs
    * - R7
      - MBIST started during traffic takes over the macros, and a frame being sent continues from a buffer that March C- has cleared, with good strobes and wrong bytes.
      - moderate
      - A start waits until the output is between frames, then holds the datapath in soft reset with ``out_valid`` low and ADC writes stopped across both ``A_BIST_EN`` edges. Buffered frames are lost.
-     - bench ``mbist_traffic``
+     - bench ``mbist_traffic``, both sign-off runs. It checks the frame being sent, not the queued ones (M3)
    * - R8
      - A margin run at 0.99 slot per core cycle drains a training backlog at 0.01 slot per cycle, overruns, and cannot show that no burst is lost.
      - moderate
      - The margin run drives ``adc_clk`` 5% fast (0.75 slot per core cycle) with back-to-back bursts and asserts no drop.
-     - bench ``margin``
+     - bench ``margin``, both sign-off runs
    * - R9
      - Abutting south-row pads put an IOVDD pad's contacts 0.175 um from a neighbour's, against the 0.18 um rule (Cnt.b), and IHP allows no waiver.
      - moderate
      - A 2 um filler on both sides of every I/O supply pad, which sets the die width to 3464 um.
-     - DRC of the pad ring, sign-off ``drc`` (not run yet)
+     - sign-off ``drc``: no Cnt.b marker in either sign-off run. The check fails in both on the Metal2 fill (M2Fil.h, then M2Fil.a1, a2 and b with 199 markers), and the run records hold no DRC result for the fill as changed since
    * - R10
      - 52% at the first floorplan becomes 57 to 59% once the clock tree and repairs add 15 to 20% of cell area.
      - moderate
      - Utilization is defined on the routed design, and the core height is sized from the routed estimate and corrected from the first routed area.
-     - the floorplan check in CI, at sign-off on the routed design
+     - the floorplan check in CI on the placed design, and ``make layout-check`` on the routed one: 51.43% on the first pass and on the clean rebuild of 6acd2b7 (``runs/route_first.rst``, ``runs/route_second.rst``), not run on the second run's database
    * - R11
      - A ceiling of 64,000 cells lets synthesis reach 96,000 and would undo the floorplan.
      - moderate
      - None. The ceiling is a bound on synthesis spread, and the size is held by the first cell count, ``EQ_TAPS`` and the die-area goal.
-     - sign-off ``size``
+     - sign-off ``size``, both sign-off runs: 35,527 logic cells against the ceiling of 96,000 in the second routed run
    * - S1
      - The equalizer reaches a burst's preamble before the mark exists, because the mark needs the SFD. With back-to-back 6-byte bursts the reader has passed the next preamble when its mark arrives, and it cannot stop at the frame end either, since the length is still inside the survivor memory.
      - serious
      - The reader runs on, and jumps back to the mark when it is accepted. A burst-start tag travels with the replayed slots through the survivor memory, and the deframer discards everything from a frame's end to the next tag.
-     - bench ``workload``, ``buffers``
+     - bench ``workload``, ``buffers``, both sign-off runs
    * - S2
      - ``trst_n`` alone returns the MBIST start toggle to 0 while the core's copy is 1, and the core sees an edge and starts a run. ``rst_n`` alone does the same in reverse.
      - moderate
      - The toggle, its synchronizer and its edge detector are reset by ``rst_n`` only, and ``trst_n`` leaves the toggle alone.
-     - bench ``resets`` (after an earlier MBIST start)
+     - bench ``resets`` (after an earlier MBIST start), both sign-off runs. Its start and done sweeps came later and have run on the RTL only
    * - S3
      - In capture, both clock pads pulse. A FIFO data flop on the short ADC tree feeds a core register, and a core edge 1 ns late against a 0.5 ns path captures the new value, so good dies fail.
      - moderate
      - The tester pulses one of the two clock pads in each capture cycle. The capture constraints and the tester hand-over state the rule.
-     - capture-mode timing at sign-off (not run yet)
+     - sign-off ``slack`` in capture mode, met in the second routed run (setup +0.447 ns, hold +0.034 ns). In the first sign-off run capture failed only at the ``out_clk`` pad (-0.200 ns). The one-pad rule itself rests on the tester hand-over in the integration notes and is not simulated
    * - S4
      - A falling-edge flop at the scan-out end of a chain copies its rising-edge predecessor in the same cycle, so that predecessor is never observed and faults on it escape.
      - moderate
      - Falling-edge flops go at the scan-in end of their chains.
-     - scan shift simulation on the final netlist (not built yet)
+     - ``make scan-final`` as for R6 (``runs/route_first.rst``). Its expected shift latency counts the falling-edge flop at the head of its chain, so a flop at the tail would fail it
+
+MBIST interface at each macro
+-----------------------------
+
+Commit c0f8944 moved the MBIST interface to the macros. Every BIST input now ends on a register in the macro wrapper, ``A_DOUT`` goes into one read register that the functional reader and the BIST check share, each wrapper checks its own reads and keeps a fail bit, and the controller takes the eight bits once after the last check. This changes the architecture, so a reader with no part in the change worked the cases below through the RTL of c0f8944 (unchanged at 1a8620c), against the specification (Resets, Clocks and modes, MBIST), the interface (Requests that meet, TAP, MBIST procedure) and the kit's datasheets of the two macros. Edges are counted as in the specification's MBIST table, from edge 0, on which the controller asserts the soft reset.
+
+The cases were worked by reading. We ran ``make mbist-fail`` and ``make mbist-sequence-check`` on that RTL, and both passed: a stuck ``A_DOUT`` bit in each macro set exactly that macro's fail bit, and a run took 2,569 core cycles from the start to ``done``. Timing figures come from the sign-off report of the second routed run (``runs/route_second.rst``), whose netlist predates the change. No run record holds a netlist of the new RTL, so sign-off timing, the scan shift simulation and the MBIST simulation of the final netlist have not run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Mode entry. The wrappers register the hold, so ``A_MEN`` is forced low from edge 1, and an access that the datapath issued before its reset can still be sampled on edge 1 (the earlier design blocked it from edge 0). The macro clock is gated off on edges 2 and 3, ``A_BIST_EN`` rises after edge 3, the macro is clocked on edge 4 with both enables low, and the first write is sampled on edge 5. The datasheet allows no read or write in the cycle before and after an ``A_BIST_EN`` change, with ``A_MEN`` and ``A_BIST_MEN`` at 0. That holds, with two idle cycles before and one after. No failure found.
+     - none
+     - None needed. The access on edge 1 reaches a macro that the march then overwrites. Note that the macro Liberty has no timing arc on ``A_BIST_EN``, so no sign-off check sees that pin and its order rests on the sequence alone. Its register beside the macro keeps the change well inside the idle cycle.
+     - not covered at the pins, since the kit's model does not check the rule and no bench watches them. ``make mbist-sequence-check`` shows the run passing in 2,569 cycles
+   * - M2
+     - Mode exit. The last read is sampled on edge 2564, where ``A_BIST_MEN`` falls. ``A_BIST_EN`` falls on 2565 after a macro clock with both enables low, the soft reset ends on 2566 and ``A_MEN`` is free on 2567. For one cycle the datapath runs while its wrapper still masks ``A_MEN``, and an access issued then would be dropped. None can be, because the macro enables of the sample buffer, survivor memory and frame buffer are registers loaded from their reset state on edge 2567, and the sample buffer needs two ADC beats before its first write. No failure found.
+     - none
+     - None needed.
+     - bench ``mbist`` and ``mbist_traffic`` (frames and coefficients after a run), on the RTL of c0f8944 in the mutant run. The pin order is not covered
+   * - M3
+     - A start while a frame is sent and others are queued. ``sending`` is high while a frame is sent or queued, so the run waits, queued frames leave, and only frames still arriving are cut by the soft reset. The ADC FIFO drains during the run and reception resumes with the next burst. No failure found in the RTL. The interface (Requests that meet) says instead that the run waits until the output is between frames and that buffered frames are lost, which reads as if a queued frame could be lost.
+     - minor
+     - Word the interface row as the specification (MBIST): the run waits until no frame is being sent or queued, and frames still arriving are lost.
+     - bench ``mbist_traffic``: the 1,024-byte frame being sent arrives whole, no frame starts on an idle bus while a run is pending or running, and bursts after the run arrive. Every other frame before the start may be lost, so that queued frames leave is not checked
+   * - M4
+     - A start between a good frame's CRC check and its entry in the output queue. FRAMES_GOOD and IRQ bit ``frame`` take the deframer's ``frame_good`` at once, but the frame buffer queues the frame only after its last word is written (``write_closing``, then ``push``), at least one cycle later. ``sending`` (``frame_buffer.v`` line 114) is low meanwhile, so a start seen then begins the run, the soft reset clears ``write_closing``, and the host is told of a good frame that never leaves. The wait condition predates the change.
+     - minor
+     - Count a good frame waiting for its last word (``write_closing``) in ``sending``, or state in the interface that such a frame is counted and lost.
+     - not covered
+   * - M5
+     - ``rst_n`` during a run. It clears the controller and every wrapper register at once, so ``A_BIST_EN``, ``A_BIST_MEN`` and the hold fall together in mid-cycle, against the datasheet rule. Only the march pattern is then in the macros and every reader of them is reset, so nothing is lost. ``done`` and the fail bits read 0, and the start toggle and its core copy are both cleared, so no run starts unasked. The next run starts with clear fail bits. No failure found.
+     - none
+     - None needed.
+     - bench ``resets``: start sweep, and done sweep with ``rst_n`` from half a TCK period before ``irq`` to two and a half after, each followed by a run whose fail bits must read 0. ``rst_n`` in the middle of the march is not applied
+   * - M6
+     - ``trst_n`` during a run. It resets the TAP alone. The run completes, ``done`` and the fail bits wait in the core, and MBIST_STATUS reads them after the TAP is reset. No failure found.
+     - none
+     - None needed.
+     - bench ``mbist`` (``trst_n`` 2 us into a run, fail bits 0 after), ``resets`` (``trst_n`` over the start and done crossings)
+   * - M7
+     - CTRL soft reset during a run. ``clock_reset`` ORs its 64-cycle timer with the hold, and the controller and wrappers are outside the soft reset, so the run is unchanged. A soft reset that outlasts the run keeps the datapath in reset after ``A_MEN`` is freed on edge 2567, with its enables low. One written while the run waits for the output cuts the frame being sent, as any soft reset does, and the run then starts. No failure found.
+     - none
+     - None needed.
+     - not covered, since no run writes CTRL.soft_reset during an MBIST run
+   * - M8
+     - Fail bit of each macro. Each wrapper compares its own read register with the expected bit, delayed by two registers like the read, and drives ``macro_fail[k]`` of its own instance, which reaches MBIST_STATUS bit k + 1 in the specified order. A masked macro never gets ``bist_enable``, so its ``read_issued`` stays 0 and its bit is 0. The controller clears its copy at the start, and each wrapper holds its bit at 0 while its hold register is low. No failure found.
+     - none
+     - None needed.
+     - ``make mbist-fail``: a stuck ``A_DOUT`` bit in each macro in turn gives exactly that bit (00000001 to 10000000), each run after a failing one, and a clean run gives 00000000. Masked macros reading 0 are not covered, because the MBIST bench tests all eight and the chip bench ANDs the bits with the mask
+   * - M9
+     - Capture window. The last read sets its fail bit on edge 2566, the controller takes the bits on 2567, and the wrapper clears them on 2568, after its hold register falls on 2567, as the comment on the controller's EXIT state says. The window is exactly one edge. The specification (MBIST) says the fail bit is sticky while MBIST holds the datapath and 0 at all other times, but the datapath hold ends on 2566, before the bits are taken. A capture one edge late would read 0 for every macro and fails ``make mbist-fail``. A capture one edge early would lose only the last read (up(r0) at address 0xFF), and no test injects a fault that only that read sees, such as a word at 0xFF disturbed by the later writes of down(r1,w0).
+     - minor
+     - Word the specification as the RTL: the fail bit holds from edge 2 and is cleared on edge 2568. Add a fault to the MBIST bench that shows on the last read alone.
+     - capture late: ``make mbist-fail``. Capture early: not covered
+   * - M10
+     - Timing across the core. In the second routed run, 8 of the 15 setup misses in mbist mode were MBIST paths: the hold through an ``inv_1`` 390 um long into ``u_frame_ram0`` ``A_MEN`` (-1.046 ns), the central compare into ``fail[7]`` (-0.244 ns), and ``bist_data`` into ``A_BIST_DIN`` of ``u_frame_ram0`` and ``u_sample_ram1`` (-0.234 and -0.162 ns). Now the controller's 28 outputs reach the wrapper registers with no logic, the eight fail bits return through one capture mux, the compare and the ``A_MEN`` gate are local, and each ``A_DOUT`` drives one register. Two single-cycle paths with logic still cross the core, both unchanged by the commit: the hold into the datapath soft reset through the OR in ``clock_reset`` (the worst path of 906 endpoints, at +0.82 ns or more apart from the ``A_MEN`` pins, ``u_equalizer.total_train`` the worst), and ``sending`` into the controller (more than +2.7 ns). The other seven misses (an equalizer clock-gate enable at -0.235 ns, LMS products and equalizer sums) are outside MBIST. No failure found in the change.
+     - none
+     - None needed. The soft reset path is the one to watch on the next routed run.
+     - sign-off ``slack`` in mbist mode on the next routed run, not yet run on this RTL

@@ -118,8 +118,11 @@ counter clear while it increments                   the clear wins and the incre
 burst accepted while the reader trains              the mark waits in the queue and training of the new burst
                                                     starts when replay of the current one has begun
 second candidate while one is pending               the second is ignored and counted in PEAKS_IGNORED
-MBIST start during traffic                          the run waits until the output is between frames, then
-                                                    holds the datapath in soft reset. Buffered frames are lost
+MBIST start during traffic                          the run waits until no frame is being sent or queued, so
+                                                    queued frames still leave, then holds the datapath in soft
+                                                    reset. Frames still arriving are lost, and so is a good
+                                                    frame whose last word is written in the cycle the start is
+                                                    seen, although FRAMES_GOOD and IRQ ``frame`` count it
 MBIST start while a run is in progress              ignored. The running test completes normally
 soft reset during an SPI transfer                   the transfer completes normally, since the SPI slave and
                                                     registers are not in the soft reset

@@ -205,7 +205,7 @@ March C- (10N) runs on all eight macros in parallel through their BIST ports at 
 
 - Every BIST input of a wrapper ends on a register beside its macro, which drives the macro pins. These are the macro's BIST mode and enable, write, read, address, the data bit and the hold on the functional enable. An operation therefore reaches the macro pins one cycle after the controller issues it.
 - ``A_DOUT`` goes straight into the wrapper's read register on every cycle. The functional reader (sample buffer, survivor memory or frame buffer) and the BIST check both take that register.
-- A read that the macro samples on edge n is in the read register after edge n + 1. Its expected bit follows it through two registers in the wrapper, and the whole word is compared with it in the cycle after edge n + 1. A mismatch sets the wrapper's fail bit on edge n + 2, four cycles after the controller issued the read. The fail bit is sticky while MBIST holds the datapath and is 0 at all other times.
+- A read that the macro samples on edge n is in the read register after edge n + 1. Its expected bit follows it through two registers in the wrapper, and the whole word is compared with it in the cycle after edge n + 1. A mismatch sets the wrapper's fail bit on edge n + 2, four cycles after the controller issued the read. The fail bit is sticky while MBIST holds the datapath, holds its value for one more edge after the hold ends, so that the controller can take it, and is 0 at all other times.
 - The controller takes the eight fail bits into its own status register once, after the last read has been checked, and ``done`` rises in the next cycle.
 
 The run is started through the TAP (MBIST_CTRL) by toggling a start bit in the tck domain. The toggle is synchronized into the core and its edge starts the run. The macro mask is sampled at the start and selects the macros tested. A masked macro keeps its functional port, never sees ``A_BIST_EN``, and reports a fail bit of 0.

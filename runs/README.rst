@@ -26,6 +26,7 @@ clean rebuild of 6acd2b7   sign-off     -0.128        -0.481       -0.040      0
 second run, repair at GRT  groute       -0.262        -33.2        +0.049      0         --         --          `route_second.rst`
 second run                 routed       -0.370        -0.370       +0.043      0         --         --          `route_second.rst`
 second run, sign-off       sign-off     -1.046        -3.046       +0.034      0         199        --          `route_second.rst`
+tile-edge fill, 762c8a2    DRC only     --            --           --          --        0          --          `fill_tile_edges.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.
