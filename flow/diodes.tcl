@@ -58,60 +58,96 @@ proc diode_distances {pairs} {
   list [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far
 }
 
-# PIN DIODES
-# Placed and fixed before global placement, in the free sites nearest each macro input,
-# so the logic that crowds the stack channels cannot push them away from the pins.
-# The macro clocks come from a gate beside each macro and take no diode.
-proc place_pin_diodes {} {
-  global diode_master
-  set block [ord::get_db_block]
-  set width [$diode_master getWidth]
+# BESIDE THE MACRO PINS
+# Cells that must stand at a macro pin are placed and fixed before global placement, in
+# the free sites nearest the pin, so the logic that crowds the stack channels cannot
+# push them away.
+proc macro_pin_rows {} {
   set rows {}
-  foreach row [$block getRows] {
+  foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
   }
-  set taken {}
+  return $rows
+}
+
+proc place_beside {inst pin_x pin_y rows taken_var} {
+  upvar $taken_var taken
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach entry $rows {
+    lassign $entry row x0 y0 x1 y1 step
+    set dy [expr {abs(($y0 + $y1) / 2.0 - $pin_y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} continue
+    set start [expr {$x0 + int(round(($pin_x - $width / 2.0 - $x0) / double($step))) * $step}]
+    for {set k 0} {$k < 1000} {incr k} {
+      set x [expr {$start + (($k % 2) ? -1 : 1) * (($k + 1) / 2) * $step}]
+      if {$x < $x0 || $x + $width > $x1} continue
+      set free 1
+      for {set s $x} {$s < $x + $width} {incr s $step} {
+        if {[dict exists $taken "$row $s"]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set cost [expr {$dy + abs($x + $width / 2.0 - $pin_x)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x $y0]
+      }
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName] beside its macro pin"
+  }
+  lassign $best cost row x y
+  for {set s $x} {$s < $x + $width} {incr s [[$row getSite] getWidth]} {
+    dict set taken "$row $s" 1
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# READ REGISTERS
+# Each A_DOUT drives only its wrapper's read register, and a macro output may carry
+# 64 fF at most, so the register stands beside its pin.
+proc place_read_registers {rows taken_var} {
+  upvar $taken_var taken
   set pairs {}
-  foreach macro [$block getInsts] {
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal]} continue
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] != 1} {
+        error "[$macro getName]/[[$pin getMTerm] getName] drives [llength $loads] pins, not one read register"
+      }
+      set register [[lindex $loads 0] getInst]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      place_beside $register $pin_x $pin_y $rows taken
+      lappend pairs $register $pin_x $pin_y
+    }
+  }
+  return $pairs
+}
+
+# PIN DIODES
+# The macro clocks come from a gate beside each macro and take no diode.
+proc place_pin_diodes {rows taken_var} {
+  upvar $taken_var taken
+  set pairs {}
+  foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach pin [$macro getITerms] {
       set net [$pin getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal] || [tied $net]} continue
       if {[string match *CLK [[$pin getMTerm] getName]]} continue
       lassign [$pin getAvgXY] found pin_x pin_y
-      set best {}
-      foreach entry $rows {
-        lassign $entry row x0 y0 x1 y1 step
-        set dy [expr {abs(($y0 + $y1) / 2.0 - $pin_y)}]
-        if {$best ne "" && $dy >= [lindex $best 0]} continue
-        set start [expr {$x0 + int(round(($pin_x - $width / 2.0 - $x0) / double($step))) * $step}]
-        for {set k 0} {$k < 400} {incr k} {
-          set x [expr {$start + (($k % 2) ? -1 : 1) * (($k + 1) / 2) * $step}]
-          if {$x < $x0 || $x + $width > $x1} continue
-          set free 1
-          for {set s $x} {$s < $x + $width} {incr s $step} {
-            if {[dict exists $taken "$row $s"]} {
-              set free 0
-              break
-            }
-          }
-          if {!$free} continue
-          set cost [expr {$dy + abs($x + $width / 2.0 - $pin_x)}]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $row $x $y0]
-          }
-          break
-        }
-      }
-      if {$best eq ""} {
-        error "no free site for a diode beside [$macro getName]/[[$pin getMTerm] getName]"
-      }
-      lassign $best cost row x y
-      for {set s $x} {$s < $x + $width} {incr s [[$row getSite] getWidth]} {
-        dict set taken "$row $s" 1
-      }
-      set diode [add_diode $net $x $y FIRM pin [$row getOrient]]
+      set diode [add_diode $net 0 0 FIRM pin]
+      place_beside $diode $pin_x $pin_y $rows taken
       lappend pairs $diode $pin_x $pin_y
     }
   }

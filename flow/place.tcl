@@ -42,10 +42,18 @@ foreach lower $macros {
   }
 }
 
-# MACRO PIN DIODES
+# AT THE MACRO PINS
+# The read registers come first, since each is wider than the diodes and a macro output
+# carries less load than its inputs.
 source flow/diodes.tcl
-set pin_diodes [place_pin_diodes]
+set pin_rows [macro_pin_rows]
+set pin_sites {}
+set read_registers [place_read_registers $pin_rows pin_sites]
+set pin_diodes [place_pin_diodes $pin_rows pin_sites]
 global_connect
+lassign [diode_distances $read_registers] register_count register_median register_worst register_far
+puts [format "read registers: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
+  $register_count $register_median $register_worst $register_far]
 lassign [diode_distances $pin_diodes] count median worst far
 puts [format "macro pin diodes: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
   $count $median $worst $far]
@@ -104,6 +112,8 @@ proc channel_density {box} {
   }
   return [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
 }
+puts $handle [format "read_registers %d median_um %.1f worst_um %.1f beyond_30um %d" $register_count \
+  $register_median $register_worst $register_far]
 puts $handle [format "macro_pin_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $count $median $worst $far]
 foreach box $channel_boxes {
   puts $handle "stack_channel_density_pct [format %.1f [channel_density $box]] at [lmap v [lrange $box 0 1] {expr {$v / 1000.0}}]"
