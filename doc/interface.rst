@@ -157,5 +157,5 @@ MBIST procedure
 
 1. Reset the TAP (``trst_n`` low, or five TCK cycles with TMS high). ``trst_n`` resets the TAP directly, with no synchronizer, so TMS must be high while ``trst_n`` rises, as IEEE 1149.1 recommends.
 2. Load MBIST_CTRL and shift in the mask with bit 0 set (0x1FF for all eight macros).
-3. Wait at least 20 us, or poll. With the output idle, a run ends 2,572 core cycles (18.4 us at 140 MHz) after the Update-DR at most.
+3. Wait at least 20 us, or poll. With the output idle, ``done`` rises at most 2,573 core cycles (18.38 us at 140 MHz) after the Update-DR.
 4. Load MBIST_STATUS and read it. A pass is ``done`` = 1 and every fail bit of a tested macro 0.

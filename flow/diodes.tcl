@@ -146,7 +146,7 @@ proc place_pin_diodes {rows taken_var} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isInputSignal] || [tied $net]} continue
       if {[string match *CLK [[$pin getMTerm] getName]]} continue
       lassign [$pin getAvgXY] found pin_x pin_y
-      set diode [add_diode $net 0 0 FIRM pin]
+      set diode [add_diode $net 0 0 PLACED pin]
       place_beside $diode $pin_x $pin_y $rows taken
       lappend pairs $diode $pin_x $pin_y
     }

@@ -40,6 +40,9 @@ module sram_256x16 (
   reg         expected_returned;
 
   // Every BIST input from the controller ends on a register beside the macro.
+  // The eight wrappers register the same nets, so keep stops synthesis from
+  // merging their copies into one register far from most of the macros.
+  (* keep *)
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       held        <= 1'b0;
