@@ -59,9 +59,8 @@ proc diode_distances {pairs} {
 }
 
 # BESIDE THE MACRO PINS
-# Cells that must stand at a macro pin are placed and fixed before global placement, in
-# the free sites nearest the pin, so the logic that crowds the stack channels cannot
-# push them away.
+# The input diodes are placed and fixed before global placement, in the free sites
+# nearest their pins, so the logic that crowds the stack channels cannot push them away.
 proc macro_pin_rows {} {
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
@@ -108,30 +107,6 @@ proc place_beside {inst pin_x pin_y rows taken_var} {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-}
-
-# READ REGISTERS
-# Each A_DOUT drives only its wrapper's read register, and a macro output may carry
-# 64 fF at most, so the register stands beside its pin.
-proc place_read_registers {rows taken_var} {
-  upvar $taken_var taken
-  set pairs {}
-  foreach macro [[ord::get_db_block] getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    foreach pin [$macro getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal]} continue
-      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-      if {[llength $loads] != 1} {
-        error "[$macro getName]/[[$pin getMTerm] getName] drives [llength $loads] pins, not one read register"
-      }
-      set register [[lindex $loads 0] getInst]
-      lassign [$pin getAvgXY] found pin_x pin_y
-      place_beside $register $pin_x $pin_y $rows taken
-      lappend pairs $register $pin_x $pin_y
-    }
-  }
-  return $pairs
 }
 
 # PIN DIODES

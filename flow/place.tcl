@@ -42,18 +42,14 @@ foreach lower $macros {
   }
 }
 
-# AT THE MACRO PINS
-# The read registers come first, since each is wider than the diodes and a macro output
-# carries less load than its inputs.
+# MACRO PIN DIODES
+# Read registers fixed beside their A_DOUT pins as well were tried: they took the rows
+# at the pins, left setup -0.49 ns after the tree and overflowed the west channel's
+# mouth on the global routes (886), so the placer places them.
 source flow/diodes.tcl
-set pin_rows [macro_pin_rows]
 set pin_sites {}
-set read_registers [place_read_registers $pin_rows pin_sites]
-set pin_diodes [place_pin_diodes $pin_rows pin_sites]
+set pin_diodes [place_pin_diodes [macro_pin_rows] pin_sites]
 global_connect
-lassign [diode_distances $read_registers] register_count register_median register_worst register_far
-puts [format "read registers: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
-  $register_count $register_median $register_worst $register_far]
 lassign [diode_distances $pin_diodes] count median worst far
 puts [format "macro pin diodes: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
   $count $median $worst $far]
@@ -66,6 +62,46 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# TIE CELLS
+# repair_tie_fanout gives every tied pin a tie cell of its own, mostly on the reset pins
+# of flops that have no reset: 2,384 tie-high cells (17,300 um2, 0.86% of the core) in
+# the third routed run, which ended at 52.23% utilization. Ties within one 20 um square
+# share a cell, up to the library's fanout limit of eight.
+proc share_ties {master_name pin_name} {
+  set block [ord::get_db_block]
+  set square [expr {20 * [$block getDbUnitsPerMicron]}]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $inst
+  }
+  set removed 0
+  dict for {key ties} $groups {
+    set count 8
+    foreach tie $ties {
+      set net [[$tie findITerm $pin_name] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {$count + [llength $loads] > 8} {
+        set keeper $net
+        set count [llength $loads]
+        continue
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $keeper
+      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr count [llength $loads]
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "tie-high cells shared away: [share_ties sg13g2_tiehi L_HI]"
+puts "tie-low cells shared away: [share_ties sg13g2_tielo L_LO]"
 
 # TIMING REPAIR
 # Fanout trees from repair_design are built of small buffers, which the setup repair
@@ -112,8 +148,6 @@ proc channel_density {box} {
   }
   return [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
 }
-puts $handle [format "read_registers %d median_um %.1f worst_um %.1f beyond_30um %d" $register_count \
-  $register_median $register_worst $register_far]
 puts $handle [format "macro_pin_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $count $median $worst $far]
 foreach box $channel_boxes {
   puts $handle "stack_channel_density_pct [format %.1f [channel_density $box]] at [lmap v [lrange $box 0 1] {expr {$v / 1000.0}}]"
