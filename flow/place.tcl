@@ -66,11 +66,11 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # TIE CELLS
 # repair_tie_fanout gives every tied pin a tie cell of its own, mostly on the reset pins
 # of flops that have no reset: 2,384 tie-high cells (17,300 um2, 0.86% of the core) in
-# the third routed run, which ended at 52.23% utilization. Ties within one 20 um square
-# share a cell, up to the library's fanout limit of eight.
+# the third routed run, which ended at 52.23% utilization. Ties within one 40 um square
+# share a cell, up to the library's fanout limit of eight (20 um squares removed 1,362).
 proc share_ties {master_name pin_name} {
   set block [ord::get_db_block]
-  set square [expr {20 * [$block getDbUnitsPerMicron]}]
+  set square [expr {40 * [$block getDbUnitsPerMicron]}]
   set groups {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue

@@ -55,11 +55,13 @@ check_antennas -report_file $out/6_groute_antenna.rpt
 # leaves this stage over its limit. Cells that move are routed again. On the second
 # routed run's database, the macro input pins' slew after extraction at sign-off's
 # maximum RC was 1.07 times the global-route estimate at the median and 1.68 times at
-# the 90th percentile, so slew is repaired to 60% of each limit here. Setup is repaired
-# to zero slack, and the ECO rounds on the routed database take what is left.
+# the 90th percentile, so slew is repaired to 60% of each limit here. Setup read -0.477 ns
+# here after a repair to zero slack in the third routed run and +0.105 ns on the routed
+# database at sign-off's maximum RC, so only the paths under -0.25 ns are repaired here,
+# and the ECO rounds, which size on the extracted database, take what is left.
 set groute_slew_margin 40
 set groute_cap_margin 20
-set groute_setup_margin 0.0
+set groute_setup_margin -0.25
 proc report_summary {label} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
   set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]
