@@ -109,6 +109,42 @@ proc place_beside {inst pin_x pin_y rows taken_var} {
   $inst setPlacementStatus FIRM
 }
 
+# READ BUFFERS
+# A macro output may carry 64 fF at most. In the third routed run the placer left four
+# read registers of the west stack far from their A_DOUT pins (up to 107 fF), and the
+# ECO buffers found no free site near those pins. Each A_DOUT now drives a buffer fixed
+# beside its pin, which drives the read register wherever it stands.
+proc place_read_buffers {rows taken_var} {
+  upvar $taken_var taken
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set pairs {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal]} continue
+      set count [llength $pairs]
+      set buffer [odb::dbInst_create $block $master read_buffer_[expr {$count / 3}]]
+      set read_net [odb::dbNet_create $block read_buffer_net_[expr {$count / 3}]]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $read_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $read_net
+      lassign [$pin getAvgXY] found pin_x pin_y
+      $buffer setPlacementStatus PLACED
+      place_beside $buffer $pin_x $pin_y $rows taken
+      $buffer setDoNotTouch 1
+      lappend pairs $buffer $pin_x $pin_y
+    }
+  }
+  return $pairs
+}
+
 # PIN DIODES
 # The macro clocks come from a gate beside each macro and take no diode.
 proc place_pin_diodes {rows taken_var} {

@@ -133,6 +133,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set driver [expr {[get_property [get_pins $pin] direction] eq "output" ? $pin : [net_driver $pin]}]
     if {$driver eq ""} continue
     set inst [get_cells -of_objects [get_pins $driver]]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
     set master [get_property $inst ref_name]
     set larger [larger_cell $master]
     if {$larger ne ""} {

@@ -42,14 +42,20 @@ foreach lower $macros {
   }
 }
 
-# MACRO PIN DIODES
-# Read registers fixed beside their A_DOUT pins as well were tried: they took the rows
-# at the pins, left setup -0.49 ns after the tree and overflowed the west channel's
-# mouth on the global routes (886), so the placer places them.
+# AT THE MACRO PINS
+# Read registers fixed beside their A_DOUT pins were tried: they took the rows at the
+# pins, left setup -0.49 ns after the tree and overflowed the west channel's mouth on
+# the global routes (886), so the placer places them, and a small buffer at each pin
+# keeps the macro's load low.
 source flow/diodes.tcl
+set pin_rows [macro_pin_rows]
 set pin_sites {}
-set pin_diodes [place_pin_diodes [macro_pin_rows] pin_sites]
+set read_buffers [place_read_buffers $pin_rows pin_sites]
+set pin_diodes [place_pin_diodes $pin_rows pin_sites]
 global_connect
+lassign [diode_distances $read_buffers] buffer_count buffer_median buffer_worst buffer_far
+puts [format "read buffers: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
+  $buffer_count $buffer_median $buffer_worst $buffer_far]
 lassign [diode_distances $pin_diodes] count median worst far
 puts [format "macro pin diodes: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
   $count $median $worst $far]
@@ -148,6 +154,8 @@ proc channel_density {box} {
   }
   return [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
 }
+puts $handle [format "read_buffers %d median_um %.1f worst_um %.1f beyond_30um %d" $buffer_count \
+  $buffer_median $buffer_worst $buffer_far]
 puts $handle [format "macro_pin_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $count $median $worst $far]
 foreach box $channel_boxes {
   puts $handle "stack_channel_density_pct [format %.1f [channel_density $box]] at [lmap v [lrange $box 0 1] {expr {$v / 1000.0}}]"
