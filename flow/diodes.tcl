@@ -138,7 +138,6 @@ proc place_read_buffers {rows taken_var} {
       lassign [$pin getAvgXY] found pin_x pin_y
       $buffer setPlacementStatus PLACED
       place_beside $buffer $pin_x $pin_y $rows taken
-      $buffer setDoNotTouch 1
       lappend pairs $buffer $pin_x $pin_y
     }
   }

@@ -53,6 +53,12 @@ set pin_sites {}
 set read_buffers [place_read_buffers $pin_rows pin_sites]
 set pin_diodes [place_pin_diodes $pin_rows pin_sites]
 global_connect
+
+# The repairs must not take the read buffers out, and a fixed cell that is not to be
+# touched is left out of later supply connections, so this comes after global_connect.
+foreach {buffer x y} $read_buffers {
+  $buffer setDoNotTouch 1
+}
 lassign [diode_distances $read_buffers] buffer_count buffer_median buffer_worst buffer_far
 puts [format "read buffers: %d, median %.1f um from their pins, worst %.1f um, %d beyond 30 um" \
   $buffer_count $buffer_median $buffer_worst $buffer_far]
