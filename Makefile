@@ -55,6 +55,7 @@ COMPARE_TIMING = python3 scripts/compare_timing.py
 COMPARE_CASES = tests/cases/compare_timing
 
 timing-compare:
+	mkdir -p build/signoff
 	$(COMPARE_TIMING) --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
 	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --flow-slow $(FLOW_OUT)/6_final_slow_endpoints.tsv \
 	  --flow-fast $(FLOW_OUT)/6_final_fast_endpoints.tsv --table build/signoff/timing_compare.rst

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, both with 5% derates and the specification's uncertainty. Clocks are ideal at placement, and from the clock tree on they are propagated and timed with one corner loaded. Area is the placed standard cells without fill, macros aside. The routed row is timed by the flow on its nominal extraction, and the sign-off row by sign-off's own extraction at maximum and minimum RC.
+One row per run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, both with 5% derates and the specification's uncertainty. Clocks are ideal at placement, and from the clock tree on they are propagated and timed with one corner loaded. Area is the placed standard cells without fill, macros aside. Routed rows up to the second run are timed by the flow on its nominal extraction; from the third run the flow reads sign-off's own parasitics at maximum and minimum RC, as the sign-off rows do.
 
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 run                        stage        setup WNS     setup TNS    hold WNS    overflow  DRC        area (um2)  record
@@ -27,6 +27,10 @@ second run, repair at GRT  groute       -0.262        -33.2        +0.049      0
 second run                 routed       -0.370        -0.370       +0.043      0         --         --          `route_second.rst`
 second run, sign-off       sign-off     -1.046        -3.046       +0.034      0         199        --          `route_second.rst`
 tile-edge fill, 762c8a2    DRC only     --            --           --          --        0          --          `fill_tile_edges.rst`
+third run                  clock tree   +0.008        0.000        +0.036      --        --         729,900     `route_third.rst`
+third run, repair at GRT   groute       -0.477        -1.43        +0.050      0         --         --          `route_third.rst`
+third run, before ECO      routed       +0.105        0.000        +0.005      0         --         --          `route_third.rst`
+third run, sign-off        sign-off     +0.097        0.000        +0.035      0         not run    738,129     `route_third.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.
