@@ -24,6 +24,27 @@ set_dont_use $dont_use_cells
 # theirs here, where the lengths of their nets are known.
 source flow/diodes.tcl
 set block [ord::get_db_block]
+
+# Pin diodes go in before the logic is placed, so some end up on nets that stay within
+# 50 um, which need none under the same rule as the load diodes. They are taken out.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match macro_pin_diode_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  set points [lmap iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $diode_master} continue
+    lrange [$iterm getAvgXY] 1 2
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span < 50.0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "pin diodes on nets within 50 um, taken out: $removed"
 set load_diodes [add_load_diodes]
 global_connect
 detailed_placement
