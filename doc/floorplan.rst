@@ -79,7 +79,11 @@ The rows next to the pins in the stack channels fill to 81 to 94% after the cloc
 - Legalizing the diodes after the tree, as before, kept the tree but not the distance.
 - The diodes of the macro inputs are now placed and fixed before global placement, in the free sites nearest each pin, and the placer packs the logic around them. The gates that a macro drives get theirs on the global routes, where the lengths of their nets are known.
 
-We keep the third. On the placement of the second routed run's netlist, the 528 input diodes stood 15.7 um (median) from their pin centres, 21.3 um at worst and none beyond 30 um, of which 10 um is the macro halo. Setup after the tree was +0.021 ns, against -0.147 ns with the diodes added late.
+We keep the third. In the first placement with it (third routed run), the 528 input diodes stood 15.7 um (median) from their pin centres, 21.3 um at worst and none beyond 30 um, of which 10 um is the macro halo. Setup after the tree was +0.021 ns, against -0.147 ns with the diodes added late.
+
+Each ``A_DOUT`` pin drives only its wrapper's read register, and a macro output may carry 64 fF at most. Left to the placer, four read registers of the west stack stood far from their pins in the third routed run (up to 107 fF). Fixing the registers themselves beside the pins took the rows there, left setup -0.49 ns after the tree and overflowed the west channel's mouth on the global routes, so a ``sg13g2_buf_1`` is fixed beside each of the 192 ``A_DOUT`` pins instead (median 15.6 um in the closure run) and drives the register wherever it stands. The pin diodes follow the buffers into the next free sites, and those whose nets stay within 50 um after placement are taken out on the global routes (186 in the closure run).
+
+Every flop has a reset pin, and those without a reset in the RTL tie it high. One tie cell for each tied pin took 17,300 um2 (0.86% of the core) in the third routed run, which ended at 52.23%. Neighbouring ties within a 40 um square now share a cell, up to the library's fanout of eight, and the closure run ended at 51.72%.
 
 Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
 

@@ -140,7 +140,7 @@ scan-check: $(FLOW_OUT)/4_scan.odb
 	$(SCAN_RUN) tests/cases/scan_skipped_flop.tcl
 	! $(SCAN_SHIFT) --netlist $(SCAN_OUT)/skipped_flop/4_scan_skipped.v --out $(SCAN_OUT)/skipped_flop \
 	  > $(SCAN_OUT)/skipped_flop.log
-	grep -q "^FAIL chain 5 .* measured 580 " $(SCAN_OUT)/skipped_flop.log
+	awk '/^FAIL chain 5 / && $$11 == $$9 - 1 {found = 1} END {exit !found}' $(SCAN_OUT)/skipped_flop.log
 
 flow-clean:
 	rm -f $(FLOW_OUT)/[1-6]_*

@@ -31,6 +31,10 @@ third run                  clock tree   +0.008        0.000        +0.036      -
 third run, repair at GRT   groute       -0.477        -1.43        +0.050      0         --         --          `route_third.rst`
 third run, before ECO      routed       +0.105        0.000        +0.005      0         --         --          `route_third.rst`
 third run, sign-off        sign-off     +0.097        0.000        +0.035      0         not run    738,129     `route_third.rst`
+closure run                clock tree   -0.136        -0.136       +0.026      --        --         724,343     `route_closure.rst`
+closure run, repair at GRT groute       -0.340        -48.72       +0.050      0         --         --          `route_closure.rst`
+closure run, before ECO    routed       +0.109        0.000        +0.018      0         --         --          `route_closure.rst`
+closure run, sign-off      sign-off     +0.012        0.000        -0.170      0         0          727,964     `route_closure.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.

@@ -4,11 +4,9 @@ set block [ord::get_db_block]
 # Two delay cells go between its clock leaf and the register that captures
 # adc_d[5], which takes that register past the ADC bus's hold window and away
 # from the other capture registers.
-set register NULL
-foreach iterm [[[[$block findInst u_pad_adc_d5] findITerm p2c] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-    set register [$iterm getInst]
-  }
+set register [$block findInst {u_core.u_adc_capture.beat\[5\]$_DFF_PN0_}]
+if {$register eq "NULL"} {
+  error "no register captures adc_d\[5\]"
 }
 set clock_pin [$register findITerm CLK]
 set net [$clock_pin getNet]

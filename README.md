@@ -2,53 +2,76 @@
 
 Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a full chip in IHP SG13G2 with a ring of 60 pads. It takes two 8-bit samples per slot from the ADC of an APD front end, finds each burst by its preamble, trains a fractionally spaced LMS equalizer on that preamble, detects the slots with a 16-state trellis that knows the one-pulse-per-symbol rule, checks each frame's CRC-32 and sends good frames to the host on an 8-bit bus with a forwarded 70 MHz clock. An SPI slave carries configuration and status, and an IEEE 1149.1 TAP starts a March C- memory BIST over the eight SRAM macros.
 
-![routed layout](runs/route_second.png)
+![routed layout](runs/route_closure.png)
 
-The design is **not signed off**. `make signoff` rebuilds the chip from a clean checkout and runs sign-off and the own checks in one command: on commit 6acd2b7 it ended SIGNOFF OPEN with every figure as in the first run, and on commit 2e2c589 (`runs/route_second.rst`) it ended SIGNOFF FAIL. That second run met hold and the test-mode `out_clk` pad and cleared M2Fil.h, but setup misses by 1.046 ns at one macro pin (`u_frame_ram0` `A_MEN`, a slow transition on a long net), 57 macro pins are over their slew limit and 21 over their load, and the new Metal2 fill pass broke M2Fil.a1, a2 and b at its tile edges. The fill has been changed since, and that change has not been through DRC. Every open item stands in `signoff/pending` with its figure.
+Release 1.0 is this commit. The design is **not signed off**: `make signoff` on commit 0789f8c (`runs/route_closure.rst`) rebuilt the chip in a clean clone and ended SIGNOFF FAIL with 28 checks passing. Setup, slew, load, DRC with density, LVS, equivalence, gate-level simulation, IR drop and power all pass. One hold endpoint misses by 0.170 ns at the slow corner in the func, mbist and tap modes: a scan lockup latch clocked by `adc_clk` feeds the scan input of an `out_clk` flop, a link that the functional constraints leave bounded across two clocks that are asynchronous in those modes. It stands in `signoff/pending` with its cause and fix. `signoff run --release` was not run on this database.
 
-The RTL is frozen as it stands since commit dedc69a (RTL freeze). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen since commit dedc69a, with one change since then that has its reason in a sign-off report: the MBIST interface at each macro (commit c0f8944, reviewed in `doc/design_review.rst`).
 
 ## Targets and results
 
-Figures from the sign-off run of `make signoff` on commit 2e2c589 (`runs/route_second.rst`) unless another run is named. The own checks did not run on that database, since `make` stops when sign-off fails; their figures are from the first pass (commit 6acd2b7, rebuilt from a clean checkout with the same figures).
+Figures from the sign-off run and own checks of `make signoff` on commit 0789f8c (`runs/route_closure.rst`) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | setup -1.046 ns at `u_frame_ram0` `A_MEN`, 15 endpoints, the rest within -0.25 ns | `runs/route_second.rst` |
-| hold, fast corner, extracted | 50 ps uncertainty | met, +0.034 ns | `runs/route_second.rst` |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at both corners | `runs/route_second.rst` |
-| test-mode outputs | strobed 10 ns after the tester edge | met, `out_clk` pad +0.447 ns | `runs/route_second.rst` |
-| slew and load | Liberty limits | 57 SRAM input pins over slew (worst 1.567 ns against 0.595), 21 SRAM outputs over load (worst 113.6 fF against 64) | `runs/route_second.rst` |
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.012 ns over all modes and corners (core_clk +0.109 ns) | `runs/route_closure.rst` |
+| hold, extracted, 50 ps uncertainty | met at every corner | fast corner met (+0.018 ns); slow corner -0.170 ns at one scan link in func, mbist and tap | `runs/route_closure.rst` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_closure.rst` |
+| slew and load | Liberty limits | met, 0 pins over | `runs/route_closure.rst` |
+| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_closure.rst` |
 | throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
-| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros included) | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | passed | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control | passed | sign-off `mutants` |
-| size, logic cells | about 32,000 | 35,535 with EQ_TAPS = 12 (41,488 with 16), 11% over the estimate | synthesis, commit dedc69a |
-| utilization on the routed design | 52% | 51.43% (first pass; not run on the second) | `runs/route_second.rst` |
-| hold buffers | under 8% of cell area | 1.18% (first pass); 1.38% after the tree in the second run | `runs/route_second.rst` |
-| scan, eight chains within 1% | balanced | 581 to 582 flops (0.17%), 4 lockup latches, shift simulation passes on the final netlist (first pass) | `make scan-final`, `make layout-check` |
-| port registers | skew within 2% of the period or 300 ps | ADC 0.024 ns, output 0.015 ns, TAP 0.416 ns (limit 1.0 ns), first pass | `make layout-check` |
-| four-state reset | no control output unknown | passes on the first pass's final netlist | `make reset-x-check` |
-| static IR drop | 1.6% at the workload's power | passed | sign-off `ir`, `power` |
-| equivalence, structure, crossings, LVS, antennas, routing | clean | passed; the strict antenna deck finds 0 markers | `runs/route_second.rst` |
-| DRC with density | clean | M2Fil.h passes (lowest Metal2 window 25.5%); M2Fil.a1, a2 and b fail at the fill's tile edges (199 markers) | `runs/route_second.rst` |
+| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros) | sign-off `bench`, `gatesim` |
+| MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
+| coverage, lines and branches | 90% | 99.0% and 98.0% | sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 17 of 20 | sign-off `mutants` |
+| size, logic cells | about 32,000 | 35,717 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
+| die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | sign-off `goals` |
+| utilization on the routed design | at most 52% | 51.72% | `make layout-check` |
+| hold buffers | under 8% of cell area | 1.57% | `make layout-check` |
+| scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make scan-final`, `make layout-check` |
+| four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
+| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.437% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.89 mW | sign-off `ir`, `power` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_closure.rst` |
+| DRC with density | clean | passed, 863 rules | `runs/route_closure.rst` |
 
-The mutants that survive are listed with their reasons in `tb/README.rst`.
+The static drop is linear in current, so 1.25 times the window's power gives 1.25 times the drop, and sign-off holds each rail to 1.6% at the window's own power. The sign-off grid model feeds each rail from one point beside a west pad, so these figures are an upper bound for a die bonded on all five pads of each rail.
 
-Figures name their run record in `runs/`. Open items are listed in `signoff/pending`.
+The mutants that survive are listed with their reasons in `tb/README.rst`. The own checks of the run failed on two bad-input cases whose expectations were stale (a chain length and a capture register reached through a buffer). Those cases were corrected and rerun on the same database, and pass.
+
+## What is open
+
+- The slow-corner hold miss above (`signoff/pending`). The fix, bounding `adc_clk` against `out_clk` in the functional constraints or restitching chain 0, needs the flow run again from the floorplan.
+- `signoff run --release` was not run.
+- A good frame whose last word is written in the cycle an MBIST start is seen is counted but not sent (`doc/interface.rst`, review item M4).
+- No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
+
+## Hand-off views
+
+`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the closure run's database.
+
+| view | source |
+|---|---|
+| `yambol_rx.gds` | the filled GDS with seal ring, `build/flow/6_final.gds` |
+| `yambol_rx.lef` | abstract written from the final database, a pin on every bond pad |
+| `yambol_rx_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | timing models, one OpenROAD session a corner |
+| `yambol_rx.v` | the final netlist without fill |
+| `yambol_rx_rc_max.spef`, `_rc_nom.spef`, `_rc_min.spef` | sign-off's extraction at maximum, nominal and minimum RC |
+| `yambol_rx_func.sdc` and the other four modes | each mode's constraints with their sourced files inlined |
+
+The tester hand-over is `doc/test.rst` and the chip team's integration notes are `doc/integration.rst`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | Verilog, one module per file. `yambol_rx` is the chip top with its pads, `yambol_rx_core` the core |
-| `tb/` | the chip-level self-checking testbench, written from the specification |
+| `tb/` | the chip-level self-checking testbench, written from the specification, and the own MBIST bench |
 | `model/` | bit-accurate reference model in Python, and the generator of `tests/cases/` |
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks (floorplan, routed layout, port clocks, scan shift, four-state reset) |
+| `scripts/` | the project's own checks (floorplan, routed layout, port clocks, scan shift, four-state reset, timing comparison) and the generators of the documents' tables |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan and design review |
+| `doc/` | specification, interface, floorplan, design review, test hand-over and integration notes |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
@@ -59,17 +82,19 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/yambol_rx.toml --only lock,design,bench,mutants` |
+| `make test` | the test command: `signoff run signoff/yambol_rx.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the model's self-check, which also confirms that the committed cases are current |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make flow-check` | the floorplan check on the placed database |
 | `make early` | `signoff run --early` on the placed database, every mode |
-| `make ci` | all of the above, as CI runs it |
+| `make ci` | the test command, the model, the MBIST bench, placement, the floorplan check and early sign-off, as CI runs it |
 | `make gds` | the whole flow to the filled GDS with its seal ring in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole sign-off run, and every own check |
 | `make route-picture` | the routed layout picture, `build/flow/6_final.png` |
-| `make antenna-strict` | the kit's antenna deck without its credit for drivers joined only on a higher metal, as a report (`build/antenna/`) |
-| `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/` |
+| `make mbist-fail`, `make mbist-sequence-check` | the own MBIST bench: fail injection on each macro, and the tester's TAP sequence against `doc/test.rst` |
+| `make timing-compare` | the flow's routed endpoints against sign-off's |
+| `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
+| `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
 
 `build/` is a scratch folder. Stages rebuild when the content of their inputs changes.
