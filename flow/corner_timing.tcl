@@ -32,15 +32,18 @@ set report $out/${stage}_$corner.rpt
 report_checks -path_delay $check -group_path_count 1 -format end -digits 3 > $report
 report_checks -path_delay $check -to [get_ports {out_d* out_valid out_sof out_eof}] -format full_clock_expanded \
   -digits 3 >> $report
+# Sign-off checks setup and hold at each corner, so both are given here for each.
 set handle [open $out/${stage}_${corner}_summary.rpt w]
-puts $handle "${check}_wns_$corner [format %.3f [expr {[sta::worst_slack_cmd $check] * 1e9}]]"
-puts $handle "${check}_tns_$corner [format %.3f [expr {[sta::total_negative_slack_cmd $check] * 1e9}]]"
-foreach group {core_clk out_clk out_clk_pin adc_clk tck asynchronous} {
-  set worst 1e9
-  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1 -path_group $group] {
-    set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+foreach summary_check [list $check [expr {$check eq "max" ? "min" : "max"}]] {
+  puts $handle "${summary_check}_wns_$corner [format %.3f [expr {[sta::worst_slack_cmd $summary_check] * 1e9}]]"
+  puts $handle "${summary_check}_tns_$corner [format %.3f [expr {[sta::total_negative_slack_cmd $summary_check] * 1e9}]]"
+  foreach group {core_clk out_clk out_clk_pin adc_clk tck asynchronous} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay $summary_check -group_path_count 1 -path_group $group] {
+      set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+    puts $handle "${summary_check}_wns_${corner}_$group [format %.3f $worst]"
   }
-  puts $handle "${check}_wns_${corner}_$group [format %.3f $worst]"
 }
 
 # Register arrivals, rising edge, macros and the out_clk registers aside.
