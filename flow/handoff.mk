@@ -73,3 +73,31 @@ pin-list-check: $(PIN_LIST_DATABASE)
 	! $(PIN_LIST) --database $(PIN_LIST_OUT)/unknown_port.odb --output $(PIN_LIST_OUT)/unknown_port.rst \
 	  > $(PIN_LIST_OUT)/unknown_port.log
 	grep -q "^FAIL unclassified u_pad_burst: port spare has no function listed" $(PIN_LIST_OUT)/unknown_port.log
+
+# RUN FIGURES
+# The power, IR drop, clock insertion, board timing and SPI figures of
+# doc/integration.rst are written from a sign-off output folder. Name the run that
+# made it, for example RUN_FIGURES_RUN="closure run, commit 1234abc".
+RUN_FIGURES_RUN ?= sign-off run of commit $(shell git rev-parse --short HEAD)
+RUN_FIGURES_OUT ?= build/run_figures
+RUN_FIGURES = python3 scripts/run_figures.py --signoff
+RUN_FIGURES_CASES = $(RUN_FIGURES_OUT)/cases
+
+.PHONY: integration-figures integration-figures-cases
+
+integration-figures:
+	$(RUN_FIGURES) $(SIGNOFF_OUT) --run "$(RUN_FIGURES_RUN)"
+
+# The figures must come out of the sign-off folder, and the script must stop on a
+# report without one of its figures and on a corner's timing without the output bus.
+integration-figures-cases:
+	mkdir -p $(RUN_FIGURES_CASES)
+	$(RUN_FIGURES) $(SIGNOFF_OUT) --run "$(RUN_FIGURES_RUN)" --output $(RUN_FIGURES_CASES)/integration.rst
+	python3 tests/cases/run_figures_bad_signoff.py --signoff $(SIGNOFF_OUT) --out $(RUN_FIGURES_CASES)
+	! $(RUN_FIGURES) $(RUN_FIGURES_CASES)/missing_figure --output $(RUN_FIGURES_CASES)/missing_figure.rst \
+	  > $(RUN_FIGURES_CASES)/missing_figure.log
+	grep -qx "FAIL run_figures: report.json has no figure pad_power_mw" $(RUN_FIGURES_CASES)/missing_figure.log
+	! $(RUN_FIGURES) $(RUN_FIGURES_CASES)/no_output_bus --output $(RUN_FIGURES_CASES)/no_output_bus.rst \
+	  > $(RUN_FIGURES_CASES)/no_output_bus.log
+	grep -qxF "FAIL run_figures: timing/func/slow_1p08V_125C/sta.tsv has no output setup slack to out_d[0]" \
+	  $(RUN_FIGURES_CASES)/no_output_bus.log

@@ -6,6 +6,8 @@ from pathlib import Path
 
 import odb
 
+from rst import rst_table
+
 PAD_COUNT = 60
 BEGIN = ".. pin list begin"
 END = ".. pin list end"
@@ -118,16 +120,6 @@ def classify(inst, load, drive, failures):
                         f" on a {master.getType()} cell ({master.getName()})")
         return None
     return port, direction, (load if direction == "out" else drive), functions
-
-
-def rst_table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
