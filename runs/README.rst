@@ -16,7 +16,7 @@ EQ_TAPS 12, step copies    placement    -0.94 (core   -9.56        -0.26       -
                                         -0.07)
 clock tree, gates moved    clock tree   -0.049        -0.055       +0.036      --        --         710,974     `cts_first.rst`
 541 macro diodes           groute       -0.352        -7.97        -0.013      0         --         713,919     `cts_first.rst`
-scan in the tree, 194 rows clock tree   -0.072        -0.125       +0.024      --        --         725,228     `route_first.rst`
+scan in tree, 194 rows     clock tree   -0.072        -0.125       +0.024      --        --         725,228     `route_first.rst`
 reserves 0.5 / 0.15        groute       --            --           --          26        --         --          `route_first.rst`
 reserves 0.3 / 0.05        groute       -0.361        -5.90        -0.222      0         --         --          `route_first.rst`
 macros 2 um apart          clock tree   +0.136        0.000        +0.032      --        --         718,345     `route_first.rst`
@@ -32,9 +32,11 @@ third run, repair at GRT   groute       -0.477        -1.43        +0.050      0
 third run, before ECO      routed       +0.105        0.000        +0.005      0         --         --          `route_third.rst`
 third run, sign-off        sign-off     +0.097        0.000        +0.035      0         not run    738,129     `route_third.rst`
 closure run                clock tree   -0.136        -0.136       +0.026      --        --         724,343     `route_closure.rst`
-closure run, repair at GRT groute       -0.340        -48.72       +0.050      0         --         --          `route_closure.rst`
+closure run, GRT repair    groute       -0.340        -48.72       +0.050      0         --         --          `route_closure.rst`
 closure run, before ECO    routed       +0.109        0.000        +0.018      0         --         --          `route_closure.rst`
 closure run, sign-off      sign-off     +0.012        0.000        -0.170      0         0          727,964     `route_closure.rst`
+final run, sign-off        sign-off     +0.109        0.000        +0.018      0         0          727,964     `route_final.rst`
+final run, --release       sign-off     +0.109        0.000        +0.018      0         0          727,964     `route_final.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.

@@ -4,21 +4,23 @@ Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a
 
 ![routed layout](runs/route_closure.png)
 
-Release 1.0 is this commit. The design is **not signed off**: `make signoff` on commit 0789f8c (`runs/route_closure.rst`) rebuilt the chip in a clean clone and ended SIGNOFF FAIL with 28 checks passing. Setup, slew, load, DRC with density, LVS, equivalence, gate-level simulation, IR drop and power all pass. One hold endpoint misses by 0.170 ns at the slow corner in the func, mbist and tap modes: a scan lockup latch clocked by `adc_clk` feeds the scan input of an `out_clk` flop, a link that the functional constraints leave bounded across two clocks that are asynchronous in those modes. It stands in `signoff/pending` with its cause and fix. `signoff run --release` was not run on this database.
+The routed layout, drawn from the closure run's database, which the final run rebuilt byte for byte.
+
+Release 1.0 is this commit, and the chip is **signed off**: `make signoff` on commit a2fc787 (`runs/route_final.rst`) rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`). Commit ef67b49 had been named release 1.0 before sign-off, from the closure run with its one hold miss. This commit replaces it, and its chip is the same database with one more constraint.
 
 The RTL is frozen since commit dedc69a, with one change since then that has its reason in a sign-off report: the MBIST interface at each macro (commit c0f8944, reviewed in `doc/design_review.rst`).
 
 ## Targets and results
 
-Figures from the sign-off run and own checks of `make signoff` on commit 0789f8c (`runs/route_closure.rst`) unless another run is named.
+Figures from the sign-off run and own checks of `make signoff` on commit a2fc787 (`runs/route_final.rst`) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.012 ns over all modes and corners (core_clk +0.109 ns) | `runs/route_closure.rst` |
-| hold, extracted, 50 ps uncertainty | met at every corner | fast corner met (+0.018 ns); slow corner -0.170 ns at one scan link in func, mbist and tap | `runs/route_closure.rst` |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_closure.rst` |
-| slew and load | Liberty limits | met, 0 pins over | `runs/route_closure.rst` |
-| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_closure.rst` |
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.109 ns over all modes and corners | `runs/route_final.rst` |
+| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.018 ns at the fast corner, +0.073 ns at the slow corner | `runs/route_final.rst` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_final.rst` |
+| slew and load | Liberty limits | met, 0 pins over | `runs/route_final.rst` |
+| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_final.rst` |
 | throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
 | bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros) | sign-off `bench`, `gatesim` |
 | MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
@@ -31,23 +33,23 @@ Figures from the sign-off run and own checks of `make signoff` on commit 0789f8c
 | scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make scan-final`, `make layout-check` |
 | four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
 | static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.437% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.89 mW | sign-off `ir`, `power` |
-| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_closure.rst` |
-| DRC with density | clean | passed, 863 rules | `runs/route_closure.rst` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_final.rst` |
+| DRC with density | clean | passed, 863 rules | `runs/route_final.rst` |
 
 The static drop is linear in current, so 1.25 times the window's power gives 1.25 times the drop, and sign-off holds each rail to 1.6% at the window's own power. The sign-off grid model feeds each rail from one point beside a west pad, so these figures are an upper bound for a die bonded on all five pads of each rail.
 
-The mutants that survive are listed with their reasons in `tb/README.rst`. The own checks of the run failed on two bad-input cases whose expectations were stale (a chain length and a capture register reached through a buffer). Those cases were corrected and rerun on the same database, and pass.
+The mutants that survive are listed with their reasons in `tb/README.rst`. Every own check passed in the run, and each bad-input case failed as it should.
 
 ## What is open
 
-- The slow-corner hold miss above (`signoff/pending`). The fix, bounding `adc_clk` against `out_clk` in the functional constraints or restitching chain 0, needs the flow run again from the floorplan.
-- `signoff run --release` was not run.
+- `signoff/pending` is empty.
+- Ten `sg13g2_buf_1` cells drive nothing. Placement's repair put them in front of macro-pin antenna diodes, and the diodes were then taken off their short nets on the global routes. Sign-off passes with them. Removing a buffer left without loads at that step is the fix, and it needs a new run from global routing (`runs/route_final.rst`).
 - A good frame whose last word is written in the cycle an MBIST start is seen is counted but not sent (`doc/interface.rst`, review item M4).
 - No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
 
 ## Hand-off views
 
-`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the closure run's database.
+`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the final run's database.
 
 | view | source |
 |---|---|
@@ -95,6 +97,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make mbist-fail`, `make mbist-sequence-check` | the own MBIST bench: fail injection on each macro, and the tester's TAP sequence against `doc/test.rst` |
 | `make timing-compare` | the flow's routed endpoints against sign-off's |
 | `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
+| `make integration-figures` | regenerate the power, IR drop, clock and board timing figures of `doc/integration.rst` from a sign-off folder |
 | `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
 
 `build/` is a scratch folder. Stages rebuild when the content of their inputs changes.
