@@ -83,6 +83,10 @@ We keep the third. In the first placement with it (third routed run), the 528 in
 
 Each ``A_DOUT`` pin drives only its wrapper's read register, and a macro output may carry 64 fF at most. Left to the placer, four read registers of the west stack stood far from their pins in the third routed run (up to 107 fF). Fixing the registers themselves beside the pins took the rows there, left setup -0.49 ns after the tree and overflowed the west channel's mouth on the global routes, so a ``sg13g2_buf_1`` is fixed beside each of the 192 ``A_DOUT`` pins instead (median 15.6 um in the closure run) and drives the register wherever it stands. The pin diodes follow the buffers into the next free sites, and those whose nets stay within 50 um after placement are taken out on the global routes (186 in the closure run).
 
+Placement's repair splits every macro net that has more loads than the library's fanout limit of eight, such as the eight whose one driver reaches up to 33 pins of a macro (a wrapper's data and BIST data), and clusters the loads by location. The pin diodes stand in the rows below their pins, so many branches hold only diodes and no macro pin. On the placed database of release 1.0's commit, 237 of the 528 pin diodes shared no net with a macro pin. Where such a branch stays within 50 um, the rule above takes its diodes out and leaves its buffer driving nothing, and release 1.0 kept ten such buffers. We take these cells out at the same step. After the short-net rule, every standard cell whose outputs reach no port and no pin but a diode's is removed with its diodes, and the pass repeats until none is left, because a removed buffer can leave its own driver without a load. This runs ahead of the load diodes and the repairs on the global routes. On the clock-tree database of release 1.0's commit it removed 22 buffers and the diodes they drove.
+
+We chose the removal over keeping placement's repair away from the diode nets. The repair has no way to keep a diode on the branch of its pin, and leaving these nets unrepaired would leave these eight nets, of up to 66 loads with their diodes, over their fanout and slew limits through placement and the clock tree. The removal acts where the cells lose their loads, and it takes out any cell so left, whatever made it. The diodes that it removes guarded no pin, so it weakens no protection. The split itself is still open: the macro inputs whose own net carries no diode are counted in the release 1.1 run record.
+
 Every flop has a reset pin, and those without a reset in the RTL tie it high. One tie cell for each tied pin took 17,300 um2 (0.86% of the core) in the third routed run, which ended at 52.23%. Neighbouring ties within a 40 um square now share a cell, up to the library's fanout of eight, and the closure run ended at 51.72%.
 
 Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.

@@ -41,6 +41,8 @@ layout-check-cases: $(LAYOUT_CASE_DATABASE)
 	grep -q "^FAIL off_chain .* 1 other scan flops" $(LAYOUT_CASES)/cut_link.log
 	$(call layout_case,shared_input)
 	grep -q "^FAIL chain_4 reaches .* twice, after 0 flops (first on chain 3)" $(LAYOUT_CASES)/shared_input.log
+	$(call layout_case,unloaded_buffer)
+	grep -q "^FAIL unloaded_outputs 1 instances .*(unloaded_case_buffer (sg13g2_buf_1 X))" $(LAYOUT_CASES)/unloaded_buffer.log
 	$(call layout_case,short_chain)
 	grep -q "^PASS chain_3 " $(LAYOUT_CASES)/short_chain.log
 	grep -q "^FAIL chain_spread " $(LAYOUT_CASES)/short_chain.log

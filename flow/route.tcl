@@ -45,6 +45,71 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pin diodes on nets within 50 um, taken out: $removed"
+
+# CELLS LEFT WITHOUT A LOAD
+# Placement's repair splits a macro net that has more loads than the fanout limit by
+# location, and some branches then hold only pin diodes, which guard no pin. Where such
+# a branch stays within 50 um, the rule above takes all its diodes out and leaves its
+# buffer driving nothing. Every standard cell whose outputs reach no port and no pin
+# but a diode's is taken out here, with its diodes and the nets that it leaves, and the
+# pass repeats, since a cell taken out can leave its own driver without a load. It runs
+# ahead of the load diodes and the repairs, so that they judge the nets as they stay.
+proc has_load {net driver} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver || ![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set unloaded {}
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [has_load $net $inst]} {
+        set loaded 1
+        break
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} break
+  foreach inst $dead {
+    lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
+    set nets [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "cells left without a load, taken out: [llength $unloaded]"
+foreach name $unloaded {
+  puts "  $name"
+}
 set load_diodes [add_load_diodes]
 global_connect
 detailed_placement
@@ -120,6 +185,7 @@ set handle [open $out/6_groute_summary.rpt w]
 puts $handle "setup_wns_slow [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "setup_tns_slow [format %.3f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]"
 puts $handle "hold_wns_fast [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]"
+puts $handle "unloaded_cells_removed [llength $unloaded]"
 puts $handle [format "macro_load_diodes %d median_um %.1f worst_um %.1f beyond_30um %d" $diodes \
   $diode_median $diode_worst $diode_far]
 close $handle

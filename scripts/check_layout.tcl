@@ -270,5 +270,64 @@ verdict off_chain [expr {[llength $strays] == 0}] \
   "$tck_flops tck flops and [llength $strays] other scan flops off the chains[examples $strays]" \
   "only tck flops"
 
+# OUTPUTS WITHOUT A LOAD
+# An output pin drives a load when its net reaches a port or an input pin of a cell
+# other than an antenna diode. Every instance with an output that drives none counts,
+# except the kinds below, which have no load by construction.
+set unloaded_exempt {
+  sg13g2_fill_* "core fill, no signal pin"
+  sg13g2_antennanp "antenna diode, its one pin is an input"
+  sg13g2_Filler* "pad ring filler, no signal pin"
+  sg13g2_Corner "pad ring corner, no signal pin"
+  sg13g2_IOPadVdd "core supply pad, supply pins only"
+  sg13g2_IOPadVss "core supply pad, supply pins only"
+  sg13g2_IOPadIOVdd "pad ring supply pad, supply pins only"
+  sg13g2_IOPadIOVss "pad ring supply pad, supply pins only"
+  bondpad_* "bond pad, one supply-class terminal"
+}
+proc drives_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} continue
+    if {[[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set unloaded_cells {}
+set exempt_count 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set exempt 0
+  foreach {kind reason} $unloaded_exempt {
+    if {[string match $kind $master_name]} {
+      set exempt 1
+    }
+  }
+  if {$exempt} {
+    incr exempt_count
+    continue
+  }
+  set open_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ![drives_load $iterm]} {
+      lappend open_pins [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    lappend unloaded_cells "[$inst getName] ($master_name [join $open_pins /])"
+  }
+}
+verdict unloaded_outputs [expr {[llength $unloaded_cells] == 0}] \
+  "[llength $unloaded_cells] instances with an output that drives no load[examples $unloaded_cells],\
+ $exempt_count fill, diode and supply cells not counted" "0"
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || $passed == 0}]
