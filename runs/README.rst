@@ -34,9 +34,15 @@ third run, sign-off        sign-off     +0.097        0.000        +0.035      0
 closure run                clock tree   -0.136        -0.136       +0.026      --        --         724,343     `route_closure.rst`
 closure run, GRT repair    groute       -0.340        -48.72       +0.050      0         --         --          `route_closure.rst`
 closure run, before ECO    routed       +0.109        0.000        +0.018      0         --         --          `route_closure.rst`
-closure run, sign-off      sign-off     +0.012        0.000        -0.170      0         0          727,964     `route_closure.rst`
+closure run, sign-off      sign-off     +0.012        0.000        see below   0         0          727,964     `route_closure.rst`
 final run, sign-off        sign-off     +0.109        0.000        +0.018      0         0          727,964     `route_final.rst`
 final run, --release       sign-off     +0.109        0.000        +0.018      0         0          727,964     `route_final.rst`
+release 1.1, GRT repair    groute       -0.335        -49.78       +0.036      0         --         --          `route_release_1_1.rst`
+release 1.1, before ECO    routed       +0.076        0.000        +0.025      0         0          --          `route_release_1_1.rst`
+release 1.1, sign-off      sign-off     +0.076        0.000        +0.036      0         0          727,600     `route_release_1_1.rst`
+release 1.1, --release     sign-off     +0.076        0.000        +0.036      0         0          727,600     `route_release_1_1.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
+
+The closure run's sign-off row gave -0.170 ns in the hold column until release 1.1, which is that run's one miss at the slow corner, not the fast-corner figure the header names. Its record gives no fast-corner hold figure from sign-off, so the cell now points here.
 
 ``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.

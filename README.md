@@ -2,25 +2,27 @@
 
 Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a full chip in IHP SG13G2 with a ring of 60 pads. It takes two 8-bit samples per slot from the ADC of an APD front end, finds each burst by its preamble, trains a fractionally spaced LMS equalizer on that preamble, detects the slots with a 16-state trellis that knows the one-pulse-per-symbol rule, checks each frame's CRC-32 and sends good frames to the host on an 8-bit bus with a forwarded 70 MHz clock. An SPI slave carries configuration and status, and an IEEE 1149.1 TAP starts a March C- memory BIST over the eight SRAM macros.
 
-![routed layout](runs/route_closure.png)
+![routed layout](runs/route_release_1_1.png)
 
-The routed layout, drawn from the closure run's database, which the final run rebuilt byte for byte.
+The routed layout, drawn from the release 1.1 run's database.
 
-Release 1.0 is this commit, and the chip is **signed off**: `make signoff` on commit a2fc787 (`runs/route_final.rst`) rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`). Commit ef67b49 had been named release 1.0 before sign-off, from the closure run with its one hold miss. This commit replaces it, and its chip is the same database with one more constraint.
+The chip is **signed off** as release 1.1: `make signoff` on commit dba4877, whose message begins "Release 1.1" (`runs/route_release_1_1.rst`), rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`).
+
+Release 1.1 changes only the flow against release 1.0. The global-route stage takes out every cell left without a load once the pin diodes leave the short nets, so the ten buffers that drove nothing in release 1.0 are gone (22 cells in all), and `make layout-check` fails on any instance with an output that drives no load. The RTL, the constraints and the targets are unchanged. Release 1.0 (`runs/route_final.rst`) stays buildable from its own commit: `make signoff` on a checkout of 84eb45a rebuilds it.
 
 The RTL is frozen since commit dedc69a, with one change since then that has its reason in a sign-off report: the MBIST interface at each macro (commit c0f8944, reviewed in `doc/design_review.rst`).
 
 ## Targets and results
 
-Figures from the sign-off run and own checks of `make signoff` on commit a2fc787 (`runs/route_final.rst`) unless another run is named.
+Figures from the sign-off run and own checks of `make signoff` on commit dba4877 (`runs/route_release_1_1.rst`) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.109 ns over all modes and corners | `runs/route_final.rst` |
-| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.018 ns at the fast corner, +0.073 ns at the slow corner | `runs/route_final.rst` |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_final.rst` |
-| slew and load | Liberty limits | met, 0 pins over | `runs/route_final.rst` |
-| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_final.rst` |
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.076 ns over all modes and corners | `runs/route_release_1_1.rst` |
+| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.036 ns at the fast corner, +0.135 ns at the slow corner | `runs/route_release_1_1.rst` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_release_1_1.rst` |
+| slew and load | Liberty limits | met, 0 pins over | `runs/route_release_1_1.rst` |
+| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_release_1_1.rst` |
 | throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
 | bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros) | sign-off `bench`, `gatesim` |
 | MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
@@ -28,13 +30,14 @@ Figures from the sign-off run and own checks of `make signoff` on commit a2fc787
 | mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 17 of 20 | sign-off `mutants` |
 | size, logic cells | about 32,000 | 35,717 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
 | die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | sign-off `goals` |
-| utilization on the routed design | at most 52% | 51.72% | `make layout-check` |
-| hold buffers | under 8% of cell area | 1.57% | `make layout-check` |
+| utilization on the routed design | at most 52% | 51.70% | `make layout-check` |
+| hold buffers | under 8% of cell area | 1.59% | `make layout-check` |
+| cells without a load | none | 0 (10 on release 1.0's database) | `make layout-check` |
 | scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make scan-final`, `make layout-check` |
 | four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
-| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.437% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.89 mW | sign-off `ir`, `power` |
-| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_final.rst` |
-| DRC with density | clean | passed, 863 rules | `runs/route_final.rst` |
+| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.94 mW | sign-off `ir`, `power` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_release_1_1.rst` |
+| DRC with density | clean | passed, 863 rules | `runs/route_release_1_1.rst` |
 
 The static drop is linear in current, so 1.25 times the window's power gives 1.25 times the drop, and sign-off holds each rail to 1.6% at the window's own power. The sign-off grid model feeds each rail from one point beside a west pad, so these figures are an upper bound for a die bonded on all five pads of each rail.
 
@@ -43,13 +46,13 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 ## What is open
 
 - `signoff/pending` is empty.
-- Ten `sg13g2_buf_1` cells drive nothing. Placement's repair put them in front of macro-pin antenna diodes, and the diodes were then taken off their short nets on the global routes. Sign-off passes with them. Removing a buffer left without loads at that step is the fix, and it needs a new run from global routing (`runs/route_final.rst`).
-- A good frame whose last word is written in the cycle an MBIST start is seen is counted but not sent (`doc/interface.rst`, review item M4).
+- 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's antenna and DRC checks pass (`runs/route_release_1_1.rst`).
+- A good frame whose CRC check passes just before an MBIST start is seen is counted but not sent (review item M4 in `doc/design_review.rst`).
 - No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
 
 ## Hand-off views
 
-`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the final run's database.
+`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the release 1.1 run's database.
 
 | view | source |
 |---|---|
