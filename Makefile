@@ -9,6 +9,7 @@ include flow/layout_check.mk
 include flow/sim_check.mk
 include flow/handoff.mk
 include tb/mbist.mk
+include eco/eco.mk
 
 # FUNCTION
 # the project's test command: lock, design, every bench run on the RTL, mutants and coverage
@@ -25,8 +26,9 @@ cases:
 early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
-# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off
-ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early
+# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off,
+# and the ECO's patched RTL and bench
+ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early eco-test
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
@@ -35,13 +37,18 @@ OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-che
   timing-compare timing-compare-cases mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases \
   pin-list-check
 
-# The verdict of each is kept, and the target fails if sign-off or any own check failed.
+# Release 1.1 is signed off while the ECO of release 1.2 is built on its database and
+# signed off in turn. The verdict of each is kept, and the target fails if either sign-off
+# or any own check failed.
 signoff: $(FLOW_OUT)/6_final.gds
-	@signoff_rc=0; own_rc=0; \
-	$(SIGNOFF) -j 8 --record || signoff_rc=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || own_rc=$$?; \
-	echo "sign-off exit $$signoff_rc, own checks exit $$own_rc"; \
-	test $$signoff_rc -eq 0 -a $$own_rc -eq 0
+	@mkdir -p build/signoff; signoff_rc=0; eco_rc=0; own_rc=0; \
+	$(SIGNOFF) -j 8 --record > build/signoff/yambol_rx.log 2>&1 & release_run=$$!; \
+	{ $(MAKE) eco-gds && $(ECO_SIGNOFF) -j 6 --record; } || eco_rc=$$?; \
+	wait $$release_run || signoff_rc=$$?; \
+	cat build/signoff/yambol_rx.log; \
+	$(MAKE) -k $(OWN_CHECKS) eco-checks || own_rc=$$?; \
+	echo "sign-off exit $$signoff_rc, ECO sign-off exit $$eco_rc, own checks exit $$own_rc"; \
+	test $$signoff_rc -eq 0 -a $$eco_rc -eq 0 -a $$own_rc -eq 0
 
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb

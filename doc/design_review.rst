@@ -124,8 +124,8 @@ The cases were worked by reading. We ran ``make mbist-fail`` and ``make mbist-se
    * - M4
      - A start between a good frame's CRC check and its entry in the output queue. FRAMES_GOOD and IRQ bit ``frame`` take the deframer's ``frame_good`` at once, but the frame buffer queues the frame only after its last word is written (``write_closing``, then ``push``), at least one cycle later. ``sending`` (``frame_buffer.v`` line 114) is low meanwhile, so a start seen then begins the run, the soft reset clears ``write_closing``, and the host is told of a good frame that never leaves. The wait condition predates the change.
      - minor
-     - Count a good frame waiting for its last word (``write_closing``) in ``sending``, or state in the interface that such a frame is counted and lost.
-     - not covered
+     - Release 1.2, as a functional ECO whose RTL patch is ``eco/rtl.patch``. The start waits on ``frame_busy``, which adds the deframer's CRC field (``checking``, state CHECK) and the frame buffer's ``frame_good`` and ``write_closing`` to ``sending``. No start can then meet a good frame's check, and a frame whose CRC field has begun leaves whole. ``sending`` and STATUS bit 5 are unchanged. The specification (MBIST) and the interface (Requests that meet) state the rule.
+     - the MBIST start sweep of the ``mbist_traffic`` run
    * - M5
      - ``rst_n`` during a run. It clears the controller and every wrapper register at once, so ``A_BIST_EN``, ``A_BIST_MEN`` and the hold fall together in mid-cycle, against the datasheet rule. Only the march pattern is then in the macros and every reader of them is reset, so nothing is lost. ``done`` and the fail bits read 0, and the start toggle and its core copy are both cleared, so no run starts unasked. The next run starts with clear fail bits. No failure found.
      - none
@@ -156,3 +156,85 @@ The cases were worked by reading. We ran ``make mbist-fail`` and ``make mbist-se
      - none
      - None needed. The soft reset path is the one to watch on the next routed run.
      - sign-off ``slack`` in mbist mode on the next routed run, not yet run on this RTL
+
+Release 1.2 MBIST start wait
+----------------------------
+
+Release 1.2 fixes M4 with the functional ECO whose RTL patch is ``eco/rtl.patch``. In WAIT_OUTPUT the MBIST controller now tests ``frame_busy``, which is the deframer's ``checking`` (state CHECK, the eight CRC symbols) or the frame buffer's ``output_busy`` (``sending``, ``write_closing`` or ``frame_good``). The cases below were worked by reading through the patched deframer, frame buffer, MBIST controller and core, with the register file and the reset block, against the specification (Resets, Deframer and frame buffers, MBIST) and the interface (Registers, Requests that meet, MBIST procedure).
+
+Cycle c is the cycle in which ``frame_good`` or ``crc_error`` is high, and k is the first cycle in state CHECK. A start is seen in cycle x when the edge detector's pulse is high in x. The controller is in WAIT_OUTPUT from x + 1 and tests ``frame_busy`` there, and when it is low the hold is set on the edge that ends x + 1, so the datapath is in soft reset from x + 2. The deframer raises ``frame_good`` only from CHECK, which is part of ``frame_busy``, so no frame can be counted on the edge that sets the hold or during the soft reset that follows.
+
+Every case was also simulated. We applied the patch to a copy of the RTL and wired the deframer, frame buffer, output stage, register file, reset block and MBIST controller as in the core, with the kit's functional models of the two frame macros, in a testbench of our own under Icarus. Symbols go straight into the deframer at one per 16 cycles, the reader's fastest pace, so k = c - 128 there. The start was moved one cycle at a time across each window, each point from its own ``rst_n``. Each point of E1 to E4 and E7 to E10 checked that FRAMES_GOOD and IRQ bit ``frame`` match the frames that left whole and in order, that FRAMES_LOST stays 0, that ``out_valid`` stays low during the run, and that ``done`` rises 2,568 edges after the hold. The points of E5 and E6 checked the outcomes given in their rows. All 27,895 checks passed. With release 1.1's wait on ``sending`` alone, the same testbench fails the first sweep, because starts seen from c - 2 to c + 1 count the frame and never send it. The MBIST bench (``+test=sequence`` and ``+test=fail``) also passed on the patched copy. The chip bench, including its new frame end sweep in ``mbist_traffic``, was not run for this review, and no netlist of the patched RTL has been simulated. The testbench is not kept in the repository.
+
+No failure was found in the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 6 18 18
+
+   * - id
+     - case
+     - what happens
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Good frame with a last partial word (N = 3, and N = 0 with the length word alone). The start is seen in each cycle from k - 12 until after the last byte.
+     - A start seen in k - 2 or earlier finds ``frame_busy`` low in k - 1. The hold is then set on the edge on which the deframer enters CHECK, the soft reset clears the deframer in k, and the frame is neither counted nor sent. From k - 1 on the start waits through CHECK (to c - 1), ``frame_good`` (c), ``write_closing`` (c + 1 and c + 2, with the last word written in c + 1 and pushed in c + 2), ``queue_count`` of 1 (c + 3) and ``sending``. FRAMES_GOOD and IRQ bit ``frame`` count in c. The hold is set on the edge that launches ``out_eof`` (c + 20 for N = 3), and the output registers keep the last byte for its whole ``out_clk`` cycle.
+     - none
+     - None needed.
+     - bench ``mbist_traffic`` frame end sweep, for N = 3 and starts from about c - 5 to the frame's ``out_sof``, not run for this review. The boundary at k is not covered
+   * - E2
+     - Good frame without a partial word (N = 2), over the same window.
+     - ``write_closing`` lasts one cycle, with the push in c + 1 and ``queue_count`` of 1 in c + 2. Otherwise as E1, with the hold in c + 16.
+     - none
+     - None needed.
+     - not covered by the bench
+   * - E3
+     - Good frame whose last word waits for its macro. A 400-byte frame is sent from buffer 0, a short frame is queued in buffer 1, and a third frame is written into buffer 0 behind the output.
+     - A read of the frame being sent holds the third frame's last word for one cycle, so its closing lasts three cycles. The word can wait only while its buffer is being sent, so ``sending`` is high throughout. Starts seen from c - 140 to c + 30 of the third check all wait, and the three frames are counted and leave whole before the run.
+     - none
+     - None needed.
+     - not covered by the bench
+   * - E4
+     - Bad frame (N = 3), start seen from k - 12 to c + 12.
+     - A start seen in the CRC field waits until c. In c ``crc_error`` is high, ``frame_good`` is low, the deframer is in IDLE and nothing closes, so the hold is set on the edge that ends c, the same edge that frees the buffer. CRC_ERRORS and IRQ bit ``crc`` count once, in c. With no other frame on its way, the wait is at most the CRC field (128 cycles in the testbench). A start seen in k - 2 or earlier cuts the frame uncounted.
+     - none
+     - None needed.
+     - not covered by the bench
+   * - E5
+     - CTRL soft reset written while a start waits, with the frame in its CRC field, at its check, closing, queued or being sent.
+     - The first soft reset edge clears the deframer and the frame buffer, ``frame_busy`` falls in the next cycle, and the hold is set on the edge after that, two cycles after the soft reset began. The 64-cycle timer ends inside the hold, and the run takes its usual 2,568 edges. The frame is lost uncounted when the soft reset begins by c - 1. It is counted and dropped before ``out_sof`` when the soft reset begins between c and the first byte, and it is cut without ``out_eof`` when the soft reset begins during the output.
+     - none
+     - None needed. The interface states both outcomes (Requests that meet, soft reset while a good frame is closed or queued, and while a frame is being sent), and release 1.2 does not change them.
+     - not covered by the bench, as in M7
+   * - E6
+     - ``rst_n`` while a start waits.
+     - The controller returns to IDLE, and the start toggle, its synchronizer and its edge detector are cleared, so no run follows and ``done`` reads 0 until the next start. The frame and every counter are cleared, as the specification's Resets table says.
+     - none
+     - None needed.
+     - not covered by the bench
+   * - E7
+     - A new tag while the deframer is in CHECK, after four CRC symbols.
+     - The deframer restarts on the tag and raises ``frame_end`` without ``frame_good`` or ``crc_error``, the buffer is freed and ``checking`` falls. A waiting start sets the hold in the next cycle, and the new burst is cut in its delimiter. Nothing is counted or sent, as the specification says of a tag inside a frame. The burst-start rule places every tag at least 480 slots after the current frame ends, so this does not occur in normal operation.
+     - none
+     - None needed. The MBIST section says that a frame whose CRC field has begun leaves or is dropped as bad, and a frame cut by a tag is instead dropped without a count.
+     - not covered by the bench
+   * - E8
+     - Start with the output idle.
+     - ``frame_busy`` is low, the hold is set on the edge after the one that sees the start, and ``done`` rises 2,569 edges after that edge, as the MBIST section and the MBIST procedure give. The patch adds only the OR of three terms to the WAIT_OUTPUT test.
+     - none
+     - None needed.
+     - MBIST bench ``+test=sequence`` on the patched RTL for this review (2,569 core cycles, TAP sequence as in the testbench notes)
+   * - E9
+     - Two frames back to back (N = 100, then N = 0). The second frame's CRC field either overlaps the first frame's output or begins about 90 cycles after it. Starts are seen from c - 10 of the first check to c + 30 of the second.
+     - With the overlap, ``frame_busy`` stays high from the first CRC field to the second frame's last byte (413 cycles), and both frames are counted and leave for every start. With the gap, a start seen between the first frame's last byte and the second CRC field runs at once, so the first frame has left and the second is cut uncounted. From the second CRC field on, both frames leave.
+     - none
+     - None needed.
+     - not covered by the bench
+   * - E10
+     - Continuous traffic. Can ``frame_busy`` stay high so that a start never runs?
+     - No. A frame holds it from its CRC field to its last byte. The output sends a byte in 2 cycles while the line brings one in 32 slots at best, and every burst spends its preamble, SFD, length and the reader's training pass outside any CRC field, so the output empties again within a few frames. In a stream of twelve frames at the reader's fastest pace, with a 1,018-byte frame among short ones and 512 cycles of training between bursts, the longest run of ``frame_busy`` was 2,201 cycles. Starts at 41 points of that stream all ran, the longest after a wait of 1,612 cycles. The documents bound the run only with the output idle (2,573 core cycles in the MBIST procedure) and give no bound during traffic.
+     - none
+     - None needed. The MBIST procedure times the run with the output idle and allows polling for ``done``.
+     - not covered by the bench

@@ -118,19 +118,23 @@ counter clear while it increments                   the clear wins and the incre
 burst accepted while the reader trains              the mark waits in the queue and training of the new burst
                                                     starts when replay of the current one has begun
 second candidate while one is pending               the second is ignored and counted in PEAKS_IGNORED
-MBIST start during traffic                          the run waits until no frame is being sent or queued, so
-                                                    queued frames still leave, then holds the datapath in soft
-                                                    reset. Frames still arriving are lost, and so is a good
-                                                    frame whose last word is written in the cycle the start is
-                                                    seen, although FRAMES_GOOD and IRQ ``frame`` count it
+MBIST start during traffic                          the run waits while a frame is in its CRC field, closed,
+                                                    queued or sent, so every good frame whose CRC field has
+                                                    begun still leaves, then holds the datapath
+                                                    in soft reset. Frames still ahead of their CRC field are
+                                                    lost, and none of them has been counted
 MBIST start while a run is in progress              ignored. The running test completes normally
 soft reset during an SPI transfer                   the transfer completes normally, since the SPI slave and
                                                     registers are not in the soft reset
 soft reset while a frame is being sent              ``out_valid`` falls at once and the frame is cut short. The
                                                     host must discard a frame without ``out_eof``
+soft reset while a good frame is closed or queued   the frame is dropped without ``out_sof``, although
+                                                    FRAMES_GOOD and IRQ ``frame`` have counted it at its check
 ``trst_n`` during an MBIST run                      the run completes. The TAP loses only its own registers,
                                                     and ``done`` is seen after the TAP is reset again
 ==================================================  ==============================================================
+
+Release 1.2 changed the MBIST row. In release 1.1 the run waited only while a frame was being sent or queued, so a start seen from the last cycle of a good frame's CRC field until the frame entered the queue cut a frame that FRAMES_GOOD and IRQ ``frame`` had already counted. The row for a soft reset while a good frame is closed or queued states release 1.1's behaviour, which is unchanged. STATUS bit 5 is unchanged and does not show a frame in its CRC field or between its check and the queue.
 
 TAP
 ---

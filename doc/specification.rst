@@ -210,7 +210,7 @@ March C- (10N) runs on all eight macros in parallel through their BIST ports at 
 
 The run is started through the TAP (MBIST_CTRL) by toggling a start bit in the tck domain. The toggle is synchronized into the core and its edge starts the run. The macro mask is sampled at the start and selects the macros tested. A masked macro keeps its functional port, never sees ``A_BIST_EN``, and reports a fail bit of 0.
 
-A start waits until no frame is being sent or queued for output, so queued frames still leave and only frames still arriving are lost. The controller then asserts the datapath soft reset and runs the sequence below. Edges are counted from the one on which the soft reset is asserted, and the macro pins are those of every tested macro.
+A start waits while a frame is on its way to the output. It waits while the deframer receives a frame's eight CRC symbols (state CHECK), in the cycle in which a good check ends (``frame_good``), while the frame buffer closes a good frame (``write_closing``) until its last word is written and it enters the queue, and while a frame is queued or sent. Closing lasts one cycle after the check, two when a last partial word is still to be written, and longer while that word waits for its macro. A frame whose CRC field has begun therefore leaves whole, unless its CRC is bad or a new tag cuts it, and then it is dropped without a count as it would be without MBIST. Only frames still in their delimiter, length or payload are lost to the start, and none of them has been counted. The controller then asserts the datapath soft reset and runs the sequence below. Edges are counted from the one on which the soft reset is asserted, and the macro pins are those of every tested macro.
 
 =====  ==============================================================================
 edge   event
@@ -227,12 +227,14 @@ edge   event
 2568   ``done`` rises and sets IRQ bit ``mbist``
 =====  ==============================================================================
 
-So the functional enables are low for two cycles before ``A_BIST_EN`` rises and for two cycles after it falls, and the BIST enables are low for one cycle on either side of both ``A_BIST_EN`` edges. The datapath stays in soft reset for 2,566 cycles, far beyond its minimum of 64. Frames still buffered are lost, and reception resumes with the next burst that arrives after the release.
+So the functional enables are low for two cycles before ``A_BIST_EN`` rises and for two cycles after it falls, and the BIST enables are low for one cycle on either side of both ``A_BIST_EN`` edges. The datapath stays in soft reset for 2,566 cycles, far beyond its minimum of 64. Frames still arriving are lost, and reception resumes with the next burst that arrives after the release.
 
 When the output is idle, the soft reset is asserted on the edge after the start is seen in the core, so ``done`` rises 2,569 core cycles after that edge. Through the start toggle's synchronizer, the start is seen on the third or fourth core edge after the toggle changes, so ``done`` rises at most 2,573 core periods (18.38 us) after the Update-DR of MBIST_CTRL. ``done`` then needs two or three TCK cycles through its own synchronizer before MBIST_STATUS can capture it.
 
 - ``done`` and one fail bit per macro are status bits in the core domain. The fail bits are cleared at the start and are stable before ``done`` rises, and only ``done`` is synchronized into the tck domain. A start while a run is in progress is ignored.
 - Mask and fail bit order: bit 0 ``u_sample_ram0``, 1 ``u_sample_ram1``, 2 to 5 ``u_survivor_ram0`` to ``u_survivor_ram3``, 6 ``u_frame_ram0``, 7 ``u_frame_ram1``.
+
+Release 1.2 changed the wait. In release 1.1 the start waited on ``sending`` alone, which rises only after a frame has entered the queue. A start seen from the last cycle of a good frame's CRC field until the frame entered the queue cut a frame that FRAMES_GOOD and IRQ bit ``frame`` had already counted. The controller now waits on ``frame_busy``, which is the deframer's CRC field (``checking``) or the frame buffer's ``frame_good``, ``write_closing`` or ``sending``. The counters, ``sending`` and STATUS bit 5 are unchanged, so STATUS does not show a frame in its CRC field or being closed.
 
 Test
 ----
