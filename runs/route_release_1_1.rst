@@ -72,5 +72,5 @@ Hand-off
 Left open
 ---------
 
-- On this database 372 of the 528 driven macro inputs carry no pin diode on their own net, and 249 of them lie on nets longer than 50 um, against 370 and 241 on release 1.0's. The diode rule of Yambol-RX floorplan (Macro antenna diodes) asks for a diode beside every driven macro input on such a net. The cause is placement's repair, which splits the long macro nets so that the diodes and their pins fall into different branches, and release 1.0 has it too. Sign-off's antenna and DRC checks pass.
+- On this database 372 of the 528 driven macro inputs carry no pin diode on their own net, and 249 of them lie on nets longer than 50 um, against 370 and 241 on release 1.0's. The diode rule of Yambol-RX floorplan (Macro antenna diodes) asks for a diode beside every driven macro input on such a net. The cause is placement's repair, which splits the long macro nets so that the diodes and their pins fall into different branches, and release 1.0 has it too. Sign-off's antenna and DRC checks pass. A stricter copy of the kit's antenna deck, which credits a diode or a driver on each metal layer only where the metal up to that layer already joins it, reported 0 markers on this run's GDS in 16 minutes of KLayout. That deck was run once by hand, is no check of the project and was not seen to fail on a bad input, so it shows only that these nets carry no antenna ratio over the limit as drawn.
 - No figure above was optimized for: the run is the first with the fix, and no setting was changed to move it.

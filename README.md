@@ -46,7 +46,7 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 ## What is open
 
 - `signoff/pending` is empty.
-- 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's antenna and DRC checks pass (`runs/route_release_1_1.rst`).
+- 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's antenna and DRC checks pass, and so did one hand run of a stricter copy of the kit's antenna deck (`runs/route_release_1_1.rst`).
 - A good frame whose CRC check passes just before an MBIST start is seen is counted but not sent (review item M4 in `doc/design_review.rst`).
 - No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
 
