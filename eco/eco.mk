@@ -16,7 +16,7 @@ ECO_SPEF_fast := $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 ECO_JSON = yosys -q -p "$(foreach lib,$(call GDS_SETTING,$$slow_libs),read_liberty -lib -overwrite $(lib);) \
   read_verilog $(1); hierarchy -top yambol_rx; write_json $(2)"
 
-.PHONY: eco-sources eco-test eco-synth eco-cone eco eco-gds
+.PHONY: eco-sources eco-test eco-synth eco-cone eco eco-gds eco-handoff
 
 $(eval $(call content_stamp,eco_sources,$(wildcard rtl/*.v) $(wildcard tb/*.sv) $(ECO_PATCHES)))
 $(eval $(call content_stamp,eco_patch,eco/eco.tcl eco/corners.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
@@ -122,3 +122,9 @@ eco-timing-compare:
 eco-tables: $(ECO_FLOW)/6_final.odb
 	$(SCAN_TABLE) --chains $(SCAN_TABLE_CHAINS) --def $(ECO_FLOW)/6_final.def --check
 	$(PIN_LIST) --database $(ECO_FLOW)/6_final.odb --output $(ECO_OUT)/pin_list.rst --run "ECO check"
+
+# HAND-OFF VIEWS OF THE ECO
+# The views come from the ECO database and its own sign-off folder, which make signoff
+# leaves, so the stages of release 1.1 are not remade for them.
+eco-handoff: $(ECO_FLOW)/6_final.gds
+	$(MAKE) -o $(ECO_FLOW)/6_final.gds FLOW_OUT=$(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_OUT=$(ECO_OUT)/handoff handoff

@@ -23,7 +23,7 @@ handoff: $(FLOW_OUT)/6_final.gds
 	@for spef in $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typical) $(HANDOFF_SPEF_fast); do \
 	  test -s $$spef || { echo "FAIL no sign-off extraction $$spef, run make signoff first"; exit 1; }; \
 	done
-	@signed=$$(grep -o '"build/flow/6_final.odb": "[0-9a-f]*"' $(SIGNOFF_OUT)/report.json | cut -d'"' -f4); \
+	@signed=$$(grep -o '"$(FLOW_OUT)/6_final.odb": "[0-9a-f]*"' $(SIGNOFF_OUT)/report.json | cut -d'"' -f4); \
 	test -n "$$signed" && test "$$signed" = "$$(sha256sum < $(FLOW_OUT)/6_final.odb | cut -d' ' -f1)" || \
 	  { echo "FAIL the sign-off run in $(SIGNOFF_OUT) is not of $(FLOW_OUT)/6_final.odb, run make signoff"; exit 1; }
 	mkdir -p $(HANDOFF_LOGS)

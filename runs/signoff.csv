@@ -16,3 +16,20 @@ yambol_rx,setup_slack_ns,0.075634
 yambol_rx,synth_cells,45674
 yambol_rx,timed_endpoints,66095
 yambol_rx,wire_length_um,2.16178e+06
+yambol_rx_eco1,bench_cycles,176071
+yambol_rx_eco1,bench_retrain_end_ns,388607
+yambol_rx_eco1,bench_retrain_start_ns,373651
+yambol_rx_eco1,bench_slots_per_kcycle,1000
+yambol_rx_eco1,cell_area_um2,728346
+yambol_rx_eco1,core_area_um2,2.00777e+06
+yambol_rx_eco1,die_area_um2,5.05425e+06
+yambol_rx_eco1,excepted_endpoints,1327
+yambol_rx_eco1,exceptions,33
+yambol_rx_eco1,hold_slack_ns,0.036353
+yambol_rx_eco1,max_delays_ns,7
+yambol_rx_eco1,period_ns,7.142
+yambol_rx_eco1,power_mw,79.9506
+yambol_rx_eco1,setup_slack_ns,0.078279
+yambol_rx_eco1,synth_cells,45715
+yambol_rx_eco1,timed_endpoints,66095
+yambol_rx_eco1,wire_length_um,2.16722e+06

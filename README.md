@@ -2,11 +2,13 @@
 
 Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a full chip in IHP SG13G2 with a ring of 60 pads. It takes two 8-bit samples per slot from the ADC of an APD front end, finds each burst by its preamble, trains a fractionally spaced LMS equalizer on that preamble, detects the slots with a 16-state trellis that knows the one-pulse-per-symbol rule, checks each frame's CRC-32 and sends good frames to the host on an 8-bit bus with a forwarded 70 MHz clock. An SPI slave carries configuration and status, and an IEEE 1149.1 TAP starts a March C- memory BIST over the eight SRAM macros.
 
-![routed layout](runs/route_release_1_1.png)
+![routed layout](runs/eco1_release_1_2.png)
 
-The routed layout, drawn from the release 1.1 run's database.
+The routed layout, drawn from the release 1.2 run's ECO database.
 
-The chip is **signed off** as release 1.1: `make signoff` on commit dba4877, whose message begins "Release 1.1" (`runs/route_release_1_1.rst`), rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`).
+Release 1.2 is the current release, and it is **signed off**. It is a functional ECO on release 1.1's routed database that fixes review item M4: an MBIST start now also waits while a frame is in its CRC field or being closed, so no frame that FRAMES_GOOD counts is lost to the run. `make signoff` on commit 4fdf7a6, whose message begins "Release 1.2" (`runs/eco1_release_1_2.rst`), rebuilt release 1.1 byte for byte in a clean clone with an empty build folder, built the ECO on it, and ended SIGNOFF PASS for both `signoff/yambol_rx.toml` and `signoff/yambol_rx_eco1.toml`, `frozen` included, with every own check passing on both databases. `signoff run signoff/yambol_rx_eco1.toml --release` on the ECO database passed too. The RTL, bench and scripts of release 1.1 stay as they are; the ECO's RTL and bench changes are the patches in `eco/`, which make applies to a copy, and its layout changes are the script `eco/eco.tcl`. The ECO copied 100 cells of the three changed registers' cones into the database, added one fanout buffer and 15 antenna diodes, removed 10 gates left without a load, and rerouted 237 nets, with every other cell in place.
+
+Release 1.1 is signed off as well: `make signoff` on commit dba4877, whose message begins "Release 1.1" (`runs/route_release_1_1.rst`), rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`).
 
 Release 1.1 changes only the flow against release 1.0. The global-route stage takes out every cell left without a load once the pin diodes leave the short nets, so the ten buffers that drove nothing in release 1.0 are gone (22 cells in all), and `make layout-check` fails on any instance with an output that drives no load. The RTL, the constraints and the targets are unchanged. Release 1.0 (`runs/route_final.rst`) stays buildable from its own commit: `make signoff` on a checkout of 84eb45a rebuilds it.
 
@@ -14,30 +16,31 @@ The RTL is frozen since commit dedc69a, with one change since then that has its 
 
 ## Targets and results
 
-Figures from the sign-off run and own checks of `make signoff` on commit dba4877 (`runs/route_release_1_1.rst`) unless another run is named.
+Figures from the ECO's sign-off run and own checks in `make signoff` on commit 4fdf7a6 (`runs/eco1_release_1_2.rst`) unless another run is named. Release 1.1's own figures are in `runs/route_release_1_1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.076 ns over all modes and corners | `runs/route_release_1_1.rst` |
-| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.036 ns at the fast corner, +0.135 ns at the slow corner | `runs/route_release_1_1.rst` |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/route_release_1_1.rst` |
-| slew and load | Liberty limits | met, 0 pins over | `runs/route_release_1_1.rst` |
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.078 ns over all modes and corners | `runs/eco1_release_1_2.rst` |
+| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.036 ns at the fast corner, +0.135 ns at the slow corner | `runs/eco1_release_1_2.rst` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/eco1_release_1_2.rst` |
+| slew and load | Liberty limits | met, 0 pins over | `runs/eco1_release_1_2.rst` |
 | flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make timing-compare`, `runs/route_release_1_1.rst` |
 | throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
-| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on RTL, 24 of 24 on the netlists (MBIST on all eight macros) | sign-off `bench`, `gatesim` |
+| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on the patched RTL, 24 of 24 on the patched netlists (MBIST on all eight macros, and the start swept over a frame end) | sign-off `bench`, `gatesim` |
 | MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
 | coverage, lines and branches | 90% | 99.0% and 98.0% | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 17 of 20 | sign-off `mutants` |
-| size, logic cells | about 32,000 | 35,717 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants` |
+| size, logic cells | about 32,000 | 35,690 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
 | die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | sign-off `goals` |
-| utilization on the routed design | at most 52% | 51.70% | `make layout-check` |
+| utilization on the routed design | at most 52% | 51.74% | `make layout-check` |
 | hold buffers | under 8% of cell area | 1.59% | `make layout-check` |
 | cells without a load | none | 0 (10 on release 1.0's database) | `make layout-check` |
+| ECO: cells added, removed, nets rerouted | at most 135, 22, 306, set from the cone | 101, 10, 237, and no cell moved or resized | sign-off `frozen`, `goals` |
 | scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make scan-final`, `make layout-check` |
 | four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
-| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.94 mW | sign-off `ir`, `power` |
-| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/route_release_1_1.rst` |
-| DRC with density | clean | passed, 863 rules | `runs/route_release_1_1.rst` |
+| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.95 mW | sign-off `ir`, `power` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/eco1_release_1_2.rst` |
+| DRC with density | clean | passed, 863 rules | `runs/eco1_release_1_2.rst` |
 
 The static drop is linear in current, so 1.25 times the window's power gives 1.25 times the drop, and sign-off holds each rail to 1.6% at the window's own power. The sign-off grid model feeds each rail from one point beside a west pad, so these figures are an upper bound for a die bonded on all five pads of each rail.
 
@@ -47,12 +50,12 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 
 - `signoff/pending` is empty.
 - 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's antenna and DRC checks pass, and so did one hand run of a stricter copy of the kit's antenna deck (`runs/route_release_1_1.rst`).
-- A good frame whose CRC check passes just before an MBIST start is seen is counted but not sent (review item M4 in `doc/design_review.rst`).
+- An MBIST start during traffic waits for the frame in its CRC field and then for the output, which the documents do not bound. A start still loses the frames ahead of their CRC field, as specified. M4 itself is fixed in release 1.2.
 - No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
 
 ## Hand-off views
 
-`make handoff` builds them in `build/handoff/` from the final database and sign-off's own parasitics, and was run on the release 1.1 run's database.
+`make handoff` builds them in `build/handoff/` from release 1.1's final database and sign-off's own parasitics, and was run on the release 1.1 run's database. `make eco-handoff` builds the same views of release 1.2 in `build/eco/handoff/` from the ECO database and the ECO's sign-off folder, and was run once after the release 1.2 run.
 
 | view | source |
 |---|---|
@@ -75,7 +78,8 @@ The tester hand-over is `doc/test.rst` and the chip team's integration notes are
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks (floorplan, routed layout, port clocks, scan shift, four-state reset, timing comparison) and the generators of the documents' tables |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, their shared part, locked limits and the pending list |
+| `eco/` | the RTL and bench patches of release 1.2 and the ECO scripts |
 | `doc/` | specification, interface, floorplan, design review, test hand-over and integration notes |
 | `runs/` | run table, run records, layout pictures |
 
@@ -102,5 +106,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
 | `make integration-figures` | regenerate the power, IR drop, clock and board timing figures of `doc/integration.rst` from a sign-off folder |
 | `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
+| `make eco-sources`, `make eco-test` | the patched RTL and bench of release 1.2 in `build/eco/src/`, and their lock, design and bench check |
+| `make eco`, `make eco-gds` | the ECO on release 1.1's routed database, to the ECO's filled GDS in `build/eco/flow/` |
+| `make eco-checks`, `make eco-handoff` | every own check on the ECO database, and its hand-off views |
 
 `build/` is a scratch folder. Stages rebuild when the content of their inputs changes.
