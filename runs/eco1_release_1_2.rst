@@ -6,7 +6,11 @@ Release 1.2 run: ECO 1
     SIGNOFF PASS yambol_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS yambol_rx_eco1: 31 passed; not applicable: rebuilt, levels, record
 
-Every own check passed on both databases (``sign-off exit 0, ECO sign-off exit 0, own checks exit 0``). On the ECO database: the scan shift of the final netlist through all eight chains, the four-state reset on the final netlist (11 checks), the MBIST bench's fail injection on each macro and the TAP sequence against the test hand-over, both on the patched RTL, the floorplan check, the layout check (utilization 51.74%, hold buffers 1.59%, chains of 599 to 600 flops, 0 instances without a load), the port clocks at both corners, the flow against sign-off (0.000 ns apart at the 20 worst setup and hold endpoints), and the scan and pin tables. ``signoff run signoff/yambol_rx_eco1.toml --release`` on the ECO database then RELEASE_RESULT
+Every own check passed on both databases (``sign-off exit 0, ECO sign-off exit 0, own checks exit 0``). On the ECO database: the scan shift of the final netlist through all eight chains, the four-state reset on the final netlist (11 checks), the MBIST bench's fail injection on each macro and the TAP sequence against the test hand-over, both on the patched RTL, the floorplan check, the layout check (utilization 51.74%, hold buffers 1.59%, chains of 599 to 600 flops, 0 instances without a load), the port clocks at both corners, the flow against sign-off (0.000 ns apart at the 20 worst setup and hold endpoints), and the scan and pin tables. ``signoff run signoff/yambol_rx_eco1.toml --release`` on the ECO database then passed in 15 minutes::
+
+    SIGNOFF PASS yambol_rx_eco1: 32 passed; not applicable: rebuilt, levels
+
+Its ``record`` check compared 19 figures with ``runs/signoff.csv`` and passed. It noted that the kit's extra rules were not run, as for any release of over 10,000 cells.
 
 The run took 2 hours 16 minutes from the clone: release 1.1 to its routed database in 36 minutes and its GDS in 15, sign-off's extraction alone 3, the ECO 11 (the patch stage 9) and its GDS 15, then release 1.1's sign-off (50 minutes) beside the ECO's (48, DRC 2,854 s), and the own checks 8.
 
@@ -96,4 +100,4 @@ Left open
 - The macro inputs without a pin diode on their own net stay as in release 1.1 (``runs/route_release_1_1.rst``).
 - The ECO scripts repeat the flow's corner setup, its slew-violation parser, its dead-cell pass and its antenna loop, because the frozen flow scripts stay as they are.
 - ``make handoff`` was run on release 1.1's database in the release 1.1 run, and ``make eco-handoff`` on the ECO database after this run: 44 unannotated drivers in each session, the pad nets, and three timing models that differ per corner. The integration notes' figures are release 1.1's.
-- The CI dry run of ``.ci/run`` with the ECO's ``lock,design,bench`` added was not made in a clean clone. ``make eco-test`` alone passed in 30 s.
+- A dry run of ``.ci/run`` on commit 8d555f7, in a clean clone with an empty HOME, passed in 7 minutes 51 seconds with the ECO's ``lock,design,bench`` included.
