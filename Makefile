@@ -1,4 +1,5 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
+ATPG_OUT := build/atpg
 
 .PHONY: all test check model cases early ci signoff scan-final timing-compare timing-compare-cases handoff clean
 
@@ -10,6 +11,8 @@ include flow/sim_check.mk
 include flow/handoff.mk
 include tb/mbist.mk
 include eco/eco.mk
+include atpg/atpg.mk
+include atpg/sim.mk
 
 # FUNCTION
 # the project's test command: lock, design, every bench run on the RTL, mutants and coverage
@@ -27,8 +30,8 @@ early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
 # CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off,
-# and the ECO's patched RTL and bench
-ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early eco-test
+# the ECO's patched RTL and bench, and the pattern generator's own tests
+ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early eco-test atpg-test
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
@@ -39,14 +42,15 @@ OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-che
 
 # Release 1.1 is signed off while the ECO of release 1.2 is built on its database and
 # signed off in turn. The verdict of each is kept, and the target fails if either sign-off
-# or any own check failed.
+# or any own check failed. The own checks end with release 1.3's stuck-at patterns of the
+# ECO database and their simulation on its final netlist.
 signoff: $(FLOW_OUT)/6_final.gds
 	@mkdir -p build/signoff; signoff_rc=0; eco_rc=0; own_rc=0; \
 	$(SIGNOFF) -j 8 --record > build/signoff/yambol_rx.log 2>&1 & release_run=$$!; \
 	{ $(MAKE) eco-gds && $(ECO_SIGNOFF) -j 6 --record; } || eco_rc=$$?; \
 	wait $$release_run || signoff_rc=$$?; \
 	cat build/signoff/yambol_rx.log; \
-	$(MAKE) -k $(OWN_CHECKS) eco-checks || own_rc=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) eco-checks atpg atpg-sim || own_rc=$$?; \
 	echo "sign-off exit $$signoff_rc, ECO sign-off exit $$eco_rc, own checks exit $$own_rc"; \
 	test $$signoff_rc -eq 0 -a $$eco_rc -eq 0 -a $$own_rc -eq 0
 

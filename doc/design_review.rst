@@ -238,3 +238,55 @@ No failure was found in the patch.
      - none
      - None needed. The MBIST procedure times the run with the output idle and allows polling for ``done``.
      - not covered by the bench
+
+Release 1.3 pattern generator
+-----------------------------
+
+Release 1.3 adds the project's own stuck-at pattern generator (``atpg/``). A reader with no part in it read the netlist and Liberty readers, the test model, the fault list, the simulator, the SAT classes and the pattern writer against the test hand-over (Scan, Chains, Shift, Capture), the release 1.2 final netlist and the kit's Liberty, and checked the pattern file and fault list of a development run (seed 1450, the code as it stood before the fixes below).
+
+The reader re-evaluated 17 capture patterns of that file from the netlist with an evaluator that shares only the generator's netlist and Liberty readers, among them five with ``rst_n`` low and six on ``adc_clk``. All 79,974 unload and strobe bits agreed, including the falling-edge toggle flop at the head of chain 0, and the evaluator failed with the head's load taken a cycle early and with the toggle flop clocked on the rising edge. Each of 52 DT faults drawn with a fixed seed was seen in the pattern that the fault list names. The shift settings, the single pulse per capture, the latch and clock gate models, the collapsing rules and the coverage formulas agreed with the test notes and the Liberty. The reader did not check ``atpg/sim``, most of the redundancy proofs, or the code after the fixes. The experiments are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - ``u_core.u_adc_capture.beat[0]`` D stuck at 0 was UD tied only because the generator held ``adc_d[7:0]`` at 0 in capture, while ``beat[8]`` was detected. Pattern 32 with ``adc_d[7:0]`` at 1 shows all eight. 16 faults.
+     - serious
+     - ``adc_d[15:0]`` are all capture inputs.
+     - release 1.3 run, ``make atpg-sim``
+   * - G2
+     - ``clkbuf_0_u_core.u_frame_ram0.macro_clk`` X stuck at 0 was UD redundant. A macro clock pin was watched only with its clock low, so a missing pulse was never seen, while the stuck-at-1 twin was AU. 64 faults.
+     - serious
+     - A macro clock pin is also watched in the pulse frame, so these faults are AU (macro pins). The reader's trial on four of them gave AU.
+     - release 1.3 run
+   * - G3
+     - ``u_pad_trst_n`` p2c stuck at 0 was UD tied and ``u_pad_tdi`` p2c redundant, because ``trst_n`` is held at 0 in scan. The TAP sequence of the MBIST procedure sees a TAP held in reset (TDO H in Shift-IR). About 1,300 faults, nearly all in the ``tck`` domain.
+     - serious
+     - The proofs leave the TAP's four pins free, so these faults are AU (``tck`` domain). UD now rests on the scan pins and tie cells only.
+     - release 1.3 run
+   * - G4
+     - The chain test was credited on a flush unload that loaded zeros, while the file then loaded pattern 1. Against pattern 1's load, 68 credited classes did not fail the unload. The file's own sequence showed all of them within 120 patterns, so the count stood but not its proof.
+     - moderate
+     - The file unloads the flush with an explicit all-zero load ("flush unload"), the same sequence that the generator simulates.
+     - release 1.3 run, ``make atpg-sim`` (serial)
+   * - G5
+     - Nine ``tck`` flops cleared by ``rst_n`` (the MBIST mask and start toggle) hold their cleared value through the test but are modelled as unknown, so ``u_start_sync.stages[0]`` SCE stuck at 1, AU, is detected by pattern 19.
+     - minor
+     - None. The unknown is pessimistic, so it can only leave a testable fault in AU. It is listed in the run record.
+     - not covered
+   * - G6
+     - ``clkbuf_0_adc_clk_core`` X stuck at 1 is ND. On silicon nothing on the ``adc_clk`` tree changes in the flush and chain 1 shifts a constant from its lockup latch, so the flush fails, but a closed lockup latch and gates with their clock high give X in the model.
+     - minor
+     - None. The pessimism only leaves such faults undetected. A later pass could split the frozen latch's value as the generator now does for a frozen scan cell.
+     - not covered
+   * - G7
+     - The test notes said that capture keeps the shift settings, while the file drives ``rst_n``, ``adc_d``, the SPI pins, ``tms`` and ``tdi``, and still said that no patterns were delivered.
+     - minor
+     - The Capture and Stuck-at patterns sections of the test notes now describe the file. The capture constraints already time these pins.
+     - reading
