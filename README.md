@@ -6,7 +6,9 @@ Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a
 
 The routed layout, drawn from the release 1.2 run's ECO database.
 
-Release 1.2 is the current release, and it is **signed off**. It is a functional ECO on release 1.1's routed database that fixes review item M4: an MBIST start now also waits while a frame is in its CRC field or being closed, so no frame that FRAMES_GOOD counts is lost to the run. `make signoff` on commit 4fdf7a6, whose message begins "Release 1.2" (`runs/eco1_release_1_2.rst`), rebuilt release 1.1 byte for byte in a clean clone with an empty build folder, built the ECO on it, and ended SIGNOFF PASS for both `signoff/yambol_rx.toml` and `signoff/yambol_rx_eco1.toml`, `frozen` included, with every own check passing on both databases. `signoff run signoff/yambol_rx_eco1.toml --release` on the ECO database passed too. The RTL, bench and scripts of release 1.1 stay as they are; the ECO's RTL and bench changes are the patches in `eco/`, which make applies to a copy, and its layout changes are the script `eco/eco.tcl`. The ECO copied 100 cells of the three changed registers' cones into the database, added one fanout buffer and 15 antenna diodes, removed 10 gates left without a load, and rerouted 237 nets, with every other cell in place.
+Release 1.3 is the current release: release 1.2's chip, unchanged, with its stuck-at pattern set for production test. The patterns come from the project's own generator in `atpg/`, which reads the ECO database's final netlist and the kit's Liberty, and `make atpg-sim` proves them on that netlist in Icarus. `make signoff` on commit 27c3903, whose message begins "Release 1.3" (`runs/atpg_release_1_3.rst`), rebuilt releases 1.1 and 1.2 byte for byte in a clean clone with an empty build folder and ended SIGNOFF PASS for `signoff/yambol_rx.toml` and `signoff/yambol_rx_eco1.toml`, with every own check passing, `make atpg` and `make atpg-sim` among them, and `signoff run signoff/yambol_rx_eco1.toml --release` passed on the ECO database. The set holds 2,459 capture patterns after a chain test, 59.4 ms on the tester at 25 MHz, with a stuck-at test coverage of 98.889% over the scanned logic and 97.818% over the whole chip.
+
+Release 1.2 is **signed off**. It is a functional ECO on release 1.1's routed database that fixes review item M4: an MBIST start now also waits while a frame is in its CRC field or being closed, so no frame that FRAMES_GOOD counts is lost to the run. `make signoff` on commit 4fdf7a6, whose message begins "Release 1.2" (`runs/eco1_release_1_2.rst`), rebuilt release 1.1 byte for byte in a clean clone with an empty build folder, built the ECO on it, and ended SIGNOFF PASS for both `signoff/yambol_rx.toml` and `signoff/yambol_rx_eco1.toml`, `frozen` included, with every own check passing on both databases. `signoff run signoff/yambol_rx_eco1.toml --release` on the ECO database passed too. The RTL, bench and scripts of release 1.1 stay as they are; the ECO's RTL and bench changes are the patches in `eco/`, which make applies to a copy, and its layout changes are the script `eco/eco.tcl`. The ECO copied 100 cells of the three changed registers' cones into the database, added one fanout buffer and 15 antenna diodes, removed 10 gates left without a load, and rerouted 237 nets, with every other cell in place.
 
 Release 1.1 is signed off as well: `make signoff` on commit dba4877, whose message begins "Release 1.1" (`runs/route_release_1_1.rst`), rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`).
 
@@ -16,7 +18,7 @@ The RTL is frozen since commit dedc69a, with one change since then that has its 
 
 ## Targets and results
 
-Figures from the ECO's sign-off run and own checks in `make signoff` on commit 4fdf7a6 (`runs/eco1_release_1_2.rst`) unless another run is named. Release 1.1's own figures are in `runs/route_release_1_1.rst`.
+Figures from the ECO's sign-off run and own checks in `make signoff` on commit 4fdf7a6 (`runs/eco1_release_1_2.rst`) unless another run is named. The release 1.3 run on commit 27c3903 rebuilt the same databases byte for byte, and its sign-off record matched all 19 figures. Release 1.1's own figures are in `runs/route_release_1_1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,6 +38,8 @@ Figures from the ECO's sign-off run and own checks in `make signoff` on commit 4
 | hold buffers | under 8% of cell area | 1.59% | `make layout-check` |
 | cells without a load | none | 0 (10 on release 1.0's database) | `make layout-check` |
 | ECO: cells added, removed, nets rerouted | at most 135, 22, 306, set from the cone | 101, 10, 237, and no cell moved or resized | sign-off `frozen`, `goals` |
+| stuck-at test coverage of the scanned logic | at least 98% | 98.889%, 97.818% over the whole chip (fault coverage 97.973% and 96.763%), with 2,459 patterns in 59.4 ms at 25 MHz | `runs/atpg_release_1_3.rst` |
+| stuck-at patterns on the final netlist | serial, parallel, fault injection | 0 mismatches in 19,882 vectors at the pads and in 2,459 patterns loaded directly, 200 of 200 DT faults detected, 20 of 20 UD faults without a mismatch, one flipped bit caught | `make atpg-sim` |
 | scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make scan-final`, `make layout-check` |
 | four-state reset | no control output unknown | passes on the final netlist | `make reset-x-check` |
 | static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.306% (1.63%), at the retrain window's 79.95 mW | sign-off `ir`, `power` |
@@ -49,13 +53,14 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 ## What is open
 
 - `signoff/pending` is empty.
-- 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's antenna and DRC checks pass, and so did one hand run of a stricter copy of the kit's antenna deck (`runs/route_release_1_1.rst`).
+- 249 of the 528 driven macro inputs lie on nets longer than 50 um with no pin diode on their own net (241 on release 1.0). Placement's repair splits the long macro nets so that the diodes and their pins fall into different branches, against the diode rule of `doc/floorplan.rst` (Macro antenna diodes). Sign-off's own antenna and DRC checks pass on the release 1.1 and 1.2 databases.
 - An MBIST start during traffic waits for the frame in its CRC field and then for the output, which the documents do not bound. A start still loses the frames ahead of their CRC field, as specified. M4 itself is fixed in release 1.2.
-- No ATPG patterns or fault coverage are delivered (`doc/test.rst`).
+- The stuck-at patterns leave 5,129 faults AU (3,107 at the macro pins, 1,982 in the `tck` domain, 40 seen only at masked outputs), which are not graded because MBIST and the TAP sequence have not been fault-simulated, and 1,125 ND and 53 AB faults undetected (`runs/atpg_release_1_3.rst`). Two pessimisms of the generator's model leave some testable faults undetected (`doc/design_review.rst`, Release 1.3 pattern generator, G5 and G6). At-speed test is out of scope.
+- `make atpg-sim` takes about 23 minutes on eight Icarus processes, most of it in the 20 UD faults, which must run every pattern.
 
 ## Hand-off views
 
-`make handoff` builds them in `build/handoff/` from release 1.1's final database and sign-off's own parasitics, and was run on the release 1.1 run's database. `make eco-handoff` builds the same views of release 1.2 in `build/eco/handoff/` from the ECO database and the ECO's sign-off folder, and was run once after the release 1.2 run.
+`make handoff` builds them in `build/handoff/` from release 1.1's final database and sign-off's own parasitics, and was run on the release 1.1 run's database. `make eco-handoff` builds the same views of release 1.2 in `build/eco/handoff/` from the ECO database and the ECO's sign-off folder, with release 1.3's pattern file beside them, and was run once after the release 1.3 run.
 
 | view | source |
 |---|---|
@@ -65,6 +70,7 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 | `yambol_rx.v` | the final netlist without fill |
 | `yambol_rx_rc_max.spef`, `_rc_nom.spef`, `_rc_min.spef` | sign-off's extraction at maximum, nominal and minimum RC |
 | `yambol_rx_func.sdc` and the other four modes | each mode's constraints with their sourced files inlined |
+| `yambol_rx.stil` | the stuck-at patterns of release 1.3, `build/atpg/yambol_rx.stil`, in the ECO's views only |
 
 The tester hand-over is `doc/test.rst` and the chip team's integration notes are `doc/integration.rst`.
 
@@ -80,12 +86,13 @@ The tester hand-over is `doc/test.rst` and the chip team's integration notes are
 | `scripts/` | the project's own checks (floorplan, routed layout, port clocks, scan shift, four-state reset, timing comparison) and the generators of the documents' tables |
 | `signoff/` | sign-off configurations of release 1.1 and of the ECO, their shared part, locked limits and the pending list |
 | `eco/` | the RTL and bench patches of release 1.2 and the ECO scripts |
+| `atpg/` | the stuck-at pattern generator of release 1.3 and, in `atpg/sim/`, its proof on the final netlist |
 | `doc/` | specification, interface, floorplan, design review, test hand-over and integration notes |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing from the kit is copied into the repository.
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, g++, and the IHP SG13G2 kit in `$PDK_ROOT`. The pattern generator installs its SAT package, python-sat, from PyPI into `build/atpg_venv`. Nothing from the kit is copied into the repository.
 
 ## Commands
 
@@ -108,6 +115,9 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
 | `make eco-sources`, `make eco-test` | the patched RTL and bench of release 1.2 in `build/eco/src/`, and their lock, design and bench check |
 | `make eco`, `make eco-gds` | the ECO on release 1.1's routed database, to the ECO's filled GDS in `build/eco/flow/` |
-| `make eco-checks`, `make eco-handoff` | every own check on the ECO database, and its hand-off views |
+| `make eco-checks`, `make eco-handoff` | every own check on the ECO database, and its hand-off views with the pattern file |
+| `make atpg` | the stuck-at patterns of the ECO database, `build/atpg/yambol_rx.stil`, with the fault list and figures |
+| `make atpg-sim` | the patterns on the final netlist in Icarus: serial at the pads, parallel, fault injection, bad input |
+| `make atpg-test` | the pattern generator's own tests, as CI runs them |
 
 `build/` is a scratch folder. Stages rebuild when the content of their inputs changes.
