@@ -11,6 +11,7 @@ include flow/sim_check.mk
 include flow/handoff.mk
 include tb/mbist.mk
 include eco/eco.mk
+include eco/eco2.mk
 include atpg/atpg.mk
 include atpg/sim.mk
 
@@ -40,19 +41,24 @@ OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-che
   timing-compare timing-compare-cases mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases \
   pin-list-check
 
-# Release 1.1 is signed off while the ECO of release 1.2 is built on its database and
-# signed off in turn. The verdict of each is kept, and the target fails if either sign-off
-# or any own check failed. The own checks end with release 1.3's stuck-at patterns of the
-# ECO database and their simulation on its final netlist.
+# Release 1.1 is signed off while the ECO of release 1.2 is built on its database, and
+# the diode ECO of release 1.4 on that one. Each ECO is signed off as soon as its GDS is
+# written. The verdict of each is kept, and the target fails if any sign-off or any own
+# check failed. The own checks end with the stuck-at patterns of the released chip and
+# their simulation on its final netlist.
 signoff: $(FLOW_OUT)/6_final.gds
-	@mkdir -p build/signoff; signoff_rc=0; eco_rc=0; own_rc=0; \
-	$(SIGNOFF) -j 8 --record > build/signoff/yambol_rx.log 2>&1 & release_run=$$!; \
-	{ $(MAKE) eco-gds && $(ECO_SIGNOFF) -j 6 --record; } || eco_rc=$$?; \
+	@mkdir -p build/signoff; signoff_rc=0; eco_rc=0; eco2_rc=0; own_rc=0; \
+	$(SIGNOFF) -j 4 --record > build/signoff/yambol_rx.log 2>&1 & release_run=$$!; \
+	$(MAKE) eco || eco_rc=$$?; \
+	{ $(MAKE) -o $(ECO_FLOW)/6_final.odb eco-gds && $(ECO_SIGNOFF) -j 4 --record; } \
+	  > build/signoff/yambol_rx_eco1.log 2>&1 & eco_run=$$!; \
+	{ $(MAKE) -o $(ECO_FLOW)/6_final.odb eco2-gds && $(ECO2_SIGNOFF) -j 5 --record; } || eco2_rc=$$?; \
 	wait $$release_run || signoff_rc=$$?; \
-	cat build/signoff/yambol_rx.log; \
-	$(MAKE) -k $(OWN_CHECKS) eco-checks atpg atpg-sim || own_rc=$$?; \
-	echo "sign-off exit $$signoff_rc, ECO sign-off exit $$eco_rc, own checks exit $$own_rc"; \
-	test $$signoff_rc -eq 0 -a $$eco_rc -eq 0 -a $$own_rc -eq 0
+	wait $$eco_run || eco_rc=$$?; \
+	cat build/signoff/yambol_rx.log build/signoff/yambol_rx_eco1.log; \
+	$(MAKE) -k $(OWN_CHECKS) eco-checks eco2-checks atpg atpg-sim || own_rc=$$?; \
+	echo "sign-off exit $$signoff_rc, ECO 1 sign-off exit $$eco_rc, ECO 2 sign-off exit $$eco2_rc, own checks exit $$own_rc"; \
+	test $$signoff_rc -eq 0 -a $$eco_rc -eq 0 -a $$eco2_rc -eq 0 -a $$own_rc -eq 0
 
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb

@@ -1,9 +1,10 @@
 # STUCK-AT PATTERNS OF THE RELEASED CHIP
-# The generator reads release 1.2's final netlist and the kit's Liberty in place. Its SAT
+# The generator reads the released chip's final netlist and the kit's Liberty in place. Its SAT
 # package is installed in a virtual environment of the build folder.
 ATPG_OUT ?= build/atpg
 ATPG_THREADS := 8
-ATPG_NETLIST := $(ECO_FLOW)/6_final.v
+ATPG_FLOW := $(ECO2_FLOW)
+ATPG_NETLIST := $(ATPG_FLOW)/6_final.v
 ATPG_VENV := build/atpg_venv
 ATPG_PYTHON := $(ATPG_VENV)/bin/python
 ATPG_SOURCES := $(wildcard atpg/*.py) atpg/fsim.cpp
@@ -25,7 +26,7 @@ atpg: $(ATPG_OUT)/yambol_rx.stil
 
 $(ATPG_OUT)/faults.txt: $(ATPG_OUT)/yambol_rx.stil
 
-$(ATPG_OUT)/yambol_rx.stil: $(ECO_FLOW)/6_final.odb $(STAMPS)/atpg.sha256 $(ATPG_PYTHON)
+$(ATPG_OUT)/yambol_rx.stil: $(ATPG_FLOW)/6_final.odb $(STAMPS)/atpg.sha256 $(ATPG_PYTHON)
 	mkdir -p $(ATPG_OUT)
 	$(ATPG_PYTHON) atpg/generate.py --netlist $(ATPG_NETLIST) --out $(ATPG_OUT) --threads $(ATPG_THREADS) \
 	  > $(ATPG_OUT)/atpg.log 2>&1 || { tail -20 $(ATPG_OUT)/atpg.log; exit 1; }

@@ -1,5 +1,5 @@
 ATPG_OUT ?= build/atpg
-ECO_FLOW ?= build/eco/flow
+ATPG_FLOW ?= build/eco2/flow
 FLOW_OUT ?= build/flow
 ATPG_SIM = python3 atpg/sim/atpg_sim.py
 
@@ -7,6 +7,6 @@ ATPG_SIM = python3 atpg/sim/atpg_sim.py
 
 # PATTERN SIMULATION ON THE FINAL NETLIST
 # Serial, parallel, fault and bad-input checks, eight Icarus processes at most.
-atpg-sim: $(ATPG_OUT)/yambol_rx.stil $(ATPG_OUT)/faults.txt $(ECO_FLOW)/6_final.odb
-	$(ATPG_SIM) --stil $(ATPG_OUT)/yambol_rx.stil --faults $(ATPG_OUT)/faults.txt --netlist $(ECO_FLOW)/6_final.v \
+atpg-sim: $(ATPG_OUT)/yambol_rx.stil $(ATPG_OUT)/faults.txt $(ATPG_FLOW)/6_final.odb
+	$(ATPG_SIM) --stil $(ATPG_OUT)/yambol_rx.stil --faults $(ATPG_OUT)/faults.txt --netlist $(ATPG_FLOW)/6_final.v \
 	  --chains $(FLOW_OUT)/4_scan_chains.txt --out $(ATPG_OUT)/sim

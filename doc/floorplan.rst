@@ -85,7 +85,20 @@ Each ``A_DOUT`` pin drives only its wrapper's read register, and a macro output 
 
 Placement's repair splits every macro net that has more loads than the library's fanout limit of eight, such as the eight whose one driver reaches up to 33 pins of a macro (a wrapper's data and BIST data), and clusters the loads by location. The pin diodes stand in the rows below their pins, so many branches hold only diodes and no macro pin. On the placed database of release 1.0's commit, 237 of the 528 pin diodes shared no net with a macro pin. Where such a branch stays within 50 um, the rule above takes its diodes out and leaves its buffer driving nothing, and release 1.0 kept ten such buffers. We take these cells out at the same step. After the short-net rule, every standard cell whose outputs reach no port and no pin but a diode's is removed with its diodes, and the pass repeats until none is left, because a removed buffer can leave its own driver without a load. This runs ahead of the load diodes and the repairs on the global routes. On the clock-tree database of release 1.0's commit it removed 22 buffers and the diodes they drove.
 
-We chose the removal over keeping placement's repair away from the diode nets. The repair has no way to keep a diode on the branch of its pin, and leaving these nets unrepaired would leave these eight nets, of up to 66 loads with their diodes, over their fanout and slew limits through placement and the clock tree. The removal acts where the cells lose their loads, and it takes out any cell so left, whatever made it. The diodes that it removes guarded no pin, so it weakens no protection. The split itself is still open: the macro inputs whose own net carries no diode are counted in the release 1.1 run record.
+We chose the removal over keeping placement's repair away from the diode nets. The repair has no way to keep a diode on the branch of its pin, and leaving these nets unrepaired would leave these eight nets, of up to 66 loads with their diodes, over their fanout and slew limits through placement and the clock tree. The removal acts where the cells lose their loads, and it takes out any cell so left, whatever made it. The diodes that it removes guarded no pin, so it weakens no protection. It does not mend the split itself.
+
+We hold the rule with ``make diode-check``. A driven macro input needs a diode when its net, measured as the flow measures it (half the perimeter around the net's pins other than diodes), is longer than 50 um, and that diode must stand on the input's own net with its centre within 30 um of the pin. The limit of 30 um is what the pre-placed diodes met (21.3 um at worst in the third routed run). It also keeps the unguarded stretch between pin and diode well below the 50 um that the rule lets any net run without a diode. The check fails on any pin that breaks the rule and prints each of them. On the final databases of releases 1.1 and 1.2 it counts 258 such pins among 404 on long nets. 249 of them have no diode on their net, and 9 share one with a distant pin (254.6 um at worst).
+
+Release 1.4 meets the rule on the released chip by a second ECO on release 1.2's routed database (``eco/diodes.tcl``), and the frozen flow is unchanged. For each pin that fails, in order of preference:
+
+- A pin diode that stands within 30 um on a net without a macro pin, where placement's repair left it, is moved onto the pin's net. Only wiring changes.
+- Failing that, a pin diode within 30 um whose own pins stay guarded without it is moved likewise.
+- Otherwise a new diode goes into the free site nearest the pin. Where no free site lies within 30 um, the signal cells of a short stretch of one row are packed towards its ends, by at most a diode's width, to join the scattered free sites into one. Clock tree buffers, clock gates and latches stay in place, and registers move only if nothing else opens a site.
+- As a last resort, a pin diode within reach is taken from its own pin, which then gets a new diode within its own reach.
+
+Cells left driving only diodes are then removed, as in the flow. The changed nets are routed again with every other wire in place, and the antenna repair runs as in the flow.
+
+A new layout would mend the cause instead. A step right after placement's repair would move each pin diode onto the branch that carries its own pin, add one where a branch to a macro pin has none, and release the rest, before the clock tree is built.
 
 Every flop has a reset pin, and those without a reset in the RTL tie it high. One tie cell for each tied pin took 17,300 um2 (0.86% of the core) in the third routed run, which ended at 52.23%. Neighbouring ties within a 40 um square now share a cell, up to the library's fanout of eight, and the closure run ended at 51.72%.
 

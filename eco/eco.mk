@@ -125,9 +125,7 @@ eco-tables: $(ECO_FLOW)/6_final.odb
 
 # HAND-OFF VIEWS OF THE ECO
 # The views come from the ECO database and its own sign-off folder, which make signoff
-# leaves, so the stages of release 1.1 are not remade for them. The stuck-at pattern
-# file of release 1.3 joins them.
-eco-handoff: $(ECO_FLOW)/6_final.gds $(ATPG_OUT)/yambol_rx.stil
+# leaves, so the stages of release 1.1 are not remade for them. The stuck-at patterns
+# now belong to the released chip, whose views eco2-handoff writes.
+eco-handoff: $(ECO_FLOW)/6_final.gds
 	$(MAKE) -o $(ECO_FLOW)/6_final.gds FLOW_OUT=$(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_OUT=$(ECO_OUT)/handoff handoff
-	cp $(ATPG_OUT)/yambol_rx.stil $(ECO_OUT)/handoff/yambol_rx.stil
-	@ls -l $(ECO_OUT)/handoff/yambol_rx.stil
