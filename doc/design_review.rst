@@ -290,3 +290,39 @@ The reader re-evaluated 17 capture patterns of that file from the netlist with a
      - minor
      - The Capture and Stuck-at patterns sections of the test notes now describe the file. The capture constraints already time these pins.
      - reading
+
+Release 1.4 macro input diodes
+------------------------------
+
+Release 1.4 adds the diode count (``scripts/check_diodes.tcl`` with ``scripts/diode_rule.tcl``) and the diode ECO (``eco/diodes.tcl``). A reader with no part in either wrote a count of their own from the rule in Yambol-RX floorplan (Macro antenna diodes) and ran both counts on release 1.2's final database and on the patch database of a trial run of the ECO on it. That trial ran the ECO script before its report counters were corrected and the rule moved into a file shared with the count, and its patch database is byte for byte the release 1.4 run's (sha256 2cbc01667686). The two counts failed the same 258 pins on release 1.2 and none after the ECO, with every length and distance equal to 0.1 um. The reader then checked every pin that the ECO mended, not only a sample: all 95 moved diodes stood within 30 um of their pins before and after, every spare came from a net without a macro pin, every long pin on the old net of a surplus diode stayed guarded, all 80 new diodes lie within 30 um (median 16.3 um), the 100 shifted cells stayed in their rows and moved 1.44 um at most, none of them a register, latch, clock gate or clock tree cell, no other cell moved or was removed, and ``check_placement`` was clean. The reader did not check DRC, LVS, the rerouted wiring or timing after the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The gap for ``macro_eco2_diode_62`` (the hand-over's replacement diode at ``u_sample_ram1`` ``A_BIST_ADDR[7]``) shifted 40 cells over 74.9 um of one row, while the floorplan notes spoke of a short stretch. The script does not bound the stretch.
+     - minor
+     - The floorplan notes now say that the stretch has no length limit. Every shifted cell is named in ``[frozen]`` and moved 1.44 um at most.
+     - sign-off ``frozen``, reading
+   * - D2
+     - The ECO's own report counted 125 pins mended by moved diodes and 80 by new ones, which leaves 53 of the 258 pins out. They were guarded by a diode placed for another pin of the same net.
+     - minor
+     - The report now counts every pin guarded after the new diodes, 133 in the trial.
+     - release 1.4 run
+   * - D3
+     - The ECO re-judges only the 258 pins that failed at its start, so a pin whose net grew past 50 um through a shifted cell would not be seen. The nearest case in the trial is a net without a diode at 49.3 um.
+     - minor
+     - None in the ECO. The count runs on the ECO's final database among the own checks and would fail such a pin.
+     - ``make eco2-diodes``
+   * - D4
+     - The count skips a macro input on a net that is not marked as a signal net, which the rule does not. All 528 driven macro inputs lie on signal nets, so nothing is skipped on these databases.
+     - minor
+     - None for this release. The count must read every net type if a macro data net is ever marked otherwise.
+     - not covered
+

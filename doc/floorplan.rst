@@ -93,7 +93,7 @@ Release 1.4 meets the rule on the released chip by a second ECO on release 1.2's
 
 - A pin diode that stands within 30 um on a net without a macro pin, where placement's repair left it, is moved onto the pin's net. Only wiring changes.
 - Failing that, a pin diode within 30 um whose own pins stay guarded without it is moved likewise.
-- Otherwise a new diode goes into the free site nearest the pin. Where no free site lies within 30 um, the signal cells of a short stretch of one row are packed towards its ends, by at most a diode's width, to join the scattered free sites into one. Clock tree buffers, clock gates and latches stay in place, and registers move only if nothing else opens a site.
+- Otherwise a new diode goes into the free site nearest the pin. Where no free site lies within 30 um, the signal cells of a stretch of one row are packed towards its ends, each by at most a diode's width, to join the scattered free sites into one. The stretch grows only until it holds three free sites, but it has no length limit. Clock tree buffers, clock gates and latches stay in place, and registers move only if nothing else opens a site.
 - As a last resort, a pin diode within reach is taken from its own pin, which then gets a new diode within its own reach.
 
 Cells left driving only diodes are then removed, as in the flow. The changed nets are routed again with every other wire in place, and the antenna repair runs as in the flow.

@@ -86,13 +86,17 @@ RUN_FIGURES_CASES = $(RUN_FIGURES_OUT)/cases
 .PHONY: integration-figures integration-figures-cases
 
 integration-figures:
-	$(RUN_FIGURES) $(SIGNOFF_OUT) --run "$(RUN_FIGURES_RUN)"
+	$(RUN_FIGURES) $(SIGNOFF_OUT) --run "$(RUN_FIGURES_RUN)" $(if $(RUN_FIGURES_DATABASE),--database $(RUN_FIGURES_DATABASE))
 
 # The figures must come out of the sign-off folder, and the script must stop on a
-# report without one of its figures and on a corner's timing without the output bus.
+# database that the report does not name, on a report without one of its figures and on
+# a corner's timing without the output bus.
 integration-figures-cases:
 	mkdir -p $(RUN_FIGURES_CASES)
 	$(RUN_FIGURES) $(SIGNOFF_OUT) --run "$(RUN_FIGURES_RUN)" --output $(RUN_FIGURES_CASES)/integration.rst
+	! $(RUN_FIGURES) $(SIGNOFF_OUT) --database build/no_such.odb --output $(RUN_FIGURES_CASES)/other_database.rst \
+	  > $(RUN_FIGURES_CASES)/other_database.log
+	grep -qx "FAIL run_figures: report.json names 0 databases among its inputs, 1 expected" $(RUN_FIGURES_CASES)/other_database.log
 	python3 tests/cases/run_figures_bad_signoff.py --signoff $(SIGNOFF_OUT) --out $(RUN_FIGURES_CASES)
 	! $(RUN_FIGURES) $(RUN_FIGURES_CASES)/missing_figure --output $(RUN_FIGURES_CASES)/missing_figure.rst \
 	  > $(RUN_FIGURES_CASES)/missing_figure.log

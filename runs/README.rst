@@ -44,6 +44,9 @@ release 1.1, --release     sign-off     +0.076        0.000        +0.036      0
 release 1.2, ECO 1         routed       +0.078        0.000        +0.036      0         0          --          `eco1_release_1_2.rst`
 release 1.2, sign-off      sign-off     +0.078        0.000        +0.036      0         0          728,346     `eco1_release_1_2.rst`
 release 1.3, sign-off      sign-off     +0.078        0.000        +0.036      0         0          728,346     `atpg_release_1_3.rst`
+release 1.4, ECO 2         routed       +0.030        0.000        +0.033      --        0          --          `eco2_release_1_4.rst`
+release 1.4, sign-off      sign-off     +0.030        0.000        +0.033      0         0          728,841     `eco2_release_1_4.rst`
+release 1.4, --release     sign-off     +0.030        0.000        +0.033      0         0          728,841     `eco2_release_1_4.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 The closure run's sign-off row gave -0.170 ns in the hold column until release 1.1, which is that run's one miss at the slow corner, not the fast-corner figure the header names. Its record gives no fast-corner hold figure from sign-off, so the cell now points here.

@@ -101,8 +101,12 @@ class Report:
                 return item.get("text", "")
         fail(f"report.json has no item {name} under the check {check}")
 
-    def database(self):
+    # An ECO's sign-off also reads the start database of its frozen check, so the
+    # database judged is then named.
+    def database(self, name=None):
         databases = [(path, digest) for path, digest in self.data.get("inputs", {}).items() if path.endswith(".odb")]
+        if name:
+            databases = [(path, digest) for path, digest in databases if path == name]
         if len(databases) != 1:
             fail(f"report.json names {len(databases)} databases among its inputs, 1 expected")
         return Path(databases[0][0]).name, databases[0][1][:12]
@@ -393,6 +397,7 @@ def main():
     parser.add_argument("--output", help="where the document goes, default --doc")
     parser.add_argument("--run", default="run not named", help="the run, as the document names it")
     parser.add_argument("--threads", type=int, default=4, help="timer threads")
+    parser.add_argument("--database", help="the database judged, where the report names more than one")
     arguments = parser.parse_args()
     folder = Path(arguments.signoff)
     if not folder.is_dir():
@@ -404,7 +409,7 @@ def main():
     for name in BLOCKS:
         replace_block(lines, name, [], arguments.doc)
     report = Report(folder)
-    database = report.database()
+    database = report.database(arguments.database)
     bodies = {"power": power_block(report, arguments.run, database),
               "clocks": clocks_block(report, arguments.run, database)}
     cells = read_cells(folder)
