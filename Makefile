@@ -10,8 +10,7 @@ include flow/layout_check.mk
 include flow/sim_check.mk
 include flow/handoff.mk
 include tb/mbist.mk
-include eco/eco.mk
-include eco/eco2.mk
+include flow/diode_check.mk
 include atpg/atpg.mk
 include atpg/sim.mk
 
@@ -30,35 +29,30 @@ cases:
 early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
-# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off,
-# the ECO's patched RTL and bench, and the pattern generator's own tests
-ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early eco-test atpg-test
+# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off
+# and the pattern generator's own tests
+ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early atpg-test
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
-# measure. Every own check runs even when an earlier one fails.
+# measure. Every own check runs even when sign-off fails, and the target fails if either
+# failed. The own checks end with the stuck-at patterns and their simulation on the final
+# netlist.
 OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
-  timing-compare timing-compare-cases mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases \
-  pin-list-check
+  mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases pin-list-check diode-check \
+  diode-check-cases atpg atpg-sim
 
-# Release 1.1 is signed off while the ECO of release 1.2 is built on its database, and
-# the diode ECO of release 1.4 on that one. Each ECO is signed off as soon as its GDS is
-# written. The verdict of each is kept, and the target fails if any sign-off or any own
-# check failed. The own checks end with the stuck-at patterns of the released chip and
-# their simulation on its final netlist.
+# Sign-off runs beside the own checks, and the flow's timing is compared with its
+# reports once it ends.
 signoff: $(FLOW_OUT)/6_final.gds
-	@mkdir -p build/signoff; signoff_rc=0; eco_rc=0; eco2_rc=0; own_rc=0; \
-	$(SIGNOFF) -j 4 --record > build/signoff/yambol_rx.log 2>&1 & release_run=$$!; \
-	$(MAKE) eco || eco_rc=$$?; \
-	{ $(MAKE) -o $(ECO_FLOW)/6_final.odb eco-gds && $(ECO_SIGNOFF) -j 4 --record; } \
-	  > build/signoff/yambol_rx_eco1.log 2>&1 & eco_run=$$!; \
-	{ $(MAKE) -o $(ECO_FLOW)/6_final.odb eco2-gds && $(ECO2_SIGNOFF) -j 5 --record; } || eco2_rc=$$?; \
-	wait $$release_run || signoff_rc=$$?; \
-	wait $$eco_run || eco_rc=$$?; \
-	cat build/signoff/yambol_rx.log build/signoff/yambol_rx_eco1.log; \
-	$(MAKE) -k $(OWN_CHECKS) eco-checks eco2-checks atpg atpg-sim || own_rc=$$?; \
-	echo "sign-off exit $$signoff_rc, ECO 1 sign-off exit $$eco_rc, ECO 2 sign-off exit $$eco2_rc, own checks exit $$own_rc"; \
-	test $$signoff_rc -eq 0 -a $$eco_rc -eq 0 -a $$eco2_rc -eq 0 -a $$own_rc -eq 0
+	@mkdir -p build/signoff; signoff_rc=0; own_rc=0; \
+	$(SIGNOFF) -j 6 --record > build/signoff/yambol_rx.log 2>&1 & signoff_run=$$!; \
+	$(MAKE) -k $(OWN_CHECKS) || own_rc=$$?; \
+	wait $$signoff_run || signoff_rc=$$?; \
+	cat build/signoff/yambol_rx.log; \
+	$(MAKE) -k timing-compare timing-compare-cases || own_rc=$$?; \
+	echo "sign-off exit $$signoff_rc, own checks exit $$own_rc"; \
+	test $$signoff_rc -eq 0 -a $$own_rc -eq 0
 
 # The shift simulation flushes every chain of the final netlist.
 scan-final: $(FLOW_OUT)/6_final.odb

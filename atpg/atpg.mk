@@ -3,7 +3,7 @@
 # package is installed in a virtual environment of the build folder.
 ATPG_OUT ?= build/atpg
 ATPG_THREADS := 8
-ATPG_FLOW := $(ECO2_FLOW)
+ATPG_FLOW := $(FLOW_OUT)
 ATPG_NETLIST := $(ATPG_FLOW)/6_final.v
 ATPG_VENV := build/atpg_venv
 ATPG_PYTHON := $(ATPG_VENV)/bin/python

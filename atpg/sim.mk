@@ -1,5 +1,5 @@
 ATPG_OUT ?= build/atpg
-ATPG_FLOW ?= build/eco2/flow
+ATPG_FLOW ?= build/flow
 FLOW_OUT ?= build/flow
 ATPG_SIM = python3 atpg/sim/atpg_sim.py
 

@@ -140,6 +140,12 @@ source flow/repair.tcl
 repair_setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
+# PIN DIODES
+source flow/diodes.tcl
+set moved [reattach_pin_diodes]
+set unloaded [remove_unloaded_cells]
+puts "pin diodes moved back to their pins: [expr {[llength $moved] / 2}], cells left without a load: [llength $unloaded]"
+
 # DETAILED PLACEMENT
 # Clock, repair and hold buffers arrive without supplies.
 global_connect

@@ -26,6 +26,10 @@ estimate_parasitics -placement
 # repaired with 0.15 ns more hold uncertainty than it is signed off with.
 set_clock_uncertainty -hold 0.2 [get_clocks out_clk]
 repair_timing -hold -hold_margin 0.05
+source flow/diodes.tcl
+set moved [reattach_pin_diodes]
+set unloaded [remove_unloaded_cells]
+puts "pin diodes moved back to their pins: [expr {[llength $moved] / 2}], cells left without a load: [llength $unloaded]"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -157,6 +157,7 @@ proc place_pin_diodes {rows taken_var} {
       if {[string match *CLK [[$pin getMTerm] getName]]} continue
       lassign [$pin getAvgXY] found pin_x pin_y
       set diode [add_diode $net 0 0 PLACED pin]
+      odb::dbStringProperty_create $diode guards "[$macro getName] [[$pin getMTerm] getName]"
       place_beside $diode $pin_x $pin_y $rows taken
       lappend pairs $diode $pin_x $pin_y
     }
@@ -182,4 +183,98 @@ proc add_load_diodes {} {
     }
   }
   return $pairs
+}
+
+# PIN DIODES BACK ON THEIR PINS
+# A repair that splits a macro net by location can leave a pin diode on one branch and
+# its pin on another (258 of 404 long-net pins on the routed database of release 1.1).
+# Each pin diode names the pin it was placed for, and goes back onto that pin's net after
+# every repair. It stays where it was placed, within 30 um of the pin. Returns the moved
+# diodes, each with the net it left.
+proc reattach_pin_diodes {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_pin_diode_* [$inst getName]]} continue
+    set property [odb::dbStringProperty_find $inst guards]
+    if {$property eq "NULL"} {
+      error "pin diode [$inst getName] names no pin"
+    }
+    lassign [$property getValue] macro_name pin_name
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "pin diode [$inst getName]: no macro $macro_name"
+    }
+    set pin_net [[$macro findITerm $pin_name] getNet]
+    set diode_pin [$inst findITerm A]
+    set old_net [$diode_pin getNet]
+    if {$pin_net eq "NULL" || $old_net eq $pin_net} continue
+    $diode_pin disconnect
+    $diode_pin connect $pin_net
+    lappend moved $inst $old_net
+  }
+  return $moved
+}
+
+# CELLS LEFT WITHOUT A LOAD
+# A branch that held only pin diodes leaves its buffer driving nothing once they go back
+# to their pins. Every standard cell whose outputs reach no port and no pin but a diode's
+# is taken out, with its diodes and the nets that it leaves, and the pass repeats, since
+# a cell taken out can leave its own driver without a load. Returns the removed cells.
+proc has_load {net driver} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver || ![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set unloaded {}
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [has_load $net $inst]} {
+          set loaded 1
+          break
+        }
+      }
+      if {$outputs > 0 && !$loaded} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+      lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
+      set nets [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+      }]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$net getITerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  return $unloaded
 }

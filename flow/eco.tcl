@@ -171,7 +171,8 @@ foreach pin [lrange [electrical_violations] 0 49] {
   puts "  still over its limit: $pin"
 }
 
-# Only cells that are new or resized move in legalization.
+# Only cells that are new or resized move in legalization. A pin diode that goes back
+# to its pin's net after the hold repair is routed again with the net that it left.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -179,6 +180,13 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
+source flow/diodes.tcl
+set left_nets {}
+foreach {diode net} [reattach_pin_diodes] {
+  dict set changed [$diode getName] $diode
+  lappend left_nets $net
+}
+puts "$eco_in: [llength $left_nets] pin diodes moved back to their pins"
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -202,6 +210,9 @@ dict for {name inst} $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $left_nets {
+  dict set nets [$net getName] $net
 }
 puts "$eco_in: [dict size $changed] cells changed, [dict size $nets] nets routed again"
 dict for {name net} $nets {

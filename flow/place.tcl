@@ -124,6 +124,11 @@ if {![info exists ::env(PLACE_TIMING_REPAIR)] || $::env(PLACE_TIMING_REPAIR)} {
   repair_setup
 }
 
+# PIN DIODES
+set moved [reattach_pin_diodes]
+set unloaded [remove_unloaded_cells]
+puts "pin diodes moved back to their pins: [expr {[llength $moved] / 2}], cells left without a load: [llength $unloaded]"
+
 # DETAILED PLACEMENT
 # Repair buffers arrive without supplies, so connect them before the database is written
 global_connect

@@ -24,6 +24,7 @@ set_dont_use $dont_use_cells
 # theirs here, where the lengths of their nets are known.
 source flow/diodes.tcl
 set block [ord::get_db_block]
+puts "pin diodes moved back to their pins: [expr {[llength [reattach_pin_diodes]] / 2}]"
 
 # Pin diodes go in before the logic is placed, so some end up on nets that stay within
 # 50 um, which need none under the same rule as the load diodes. They are taken out.
@@ -47,65 +48,8 @@ foreach inst [$block getInsts] {
 puts "pin diodes on nets within 50 um, taken out: $removed"
 
 # CELLS LEFT WITHOUT A LOAD
-# Placement's repair splits a macro net that has more loads than the fanout limit by
-# location, and some branches then hold only pin diodes, which guard no pin. Where such
-# a branch stays within 50 um, the rule above takes all its diodes out and leaves its
-# buffer driving nothing. Every standard cell whose outputs reach no port and no pin
-# but a diode's is taken out here, with its diodes and the nets that it leaves, and the
-# pass repeats, since a cell taken out can leave its own driver without a load. It runs
-# ahead of the load diodes and the repairs, so that they judge the nets as they stay.
-proc has_load {net driver} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $driver || ![$iterm isInputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-      return 1
-    }
-  }
-  return 0
-}
-set unloaded {}
-while 1 {
-  set dead {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isCore] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
-    set outputs 0
-    set loaded 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      incr outputs
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [has_load $net $inst]} {
-        set loaded 1
-        break
-      }
-    }
-    if {$outputs > 0 && !$loaded} {
-      lappend dead $inst
-    }
-  }
-  if {[llength $dead] == 0} break
-  foreach inst $dead {
-    lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
-    set nets [lmap iterm [$inst getITerms] {
-      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {[llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-}
+# Runs ahead of the load diodes and the repairs, so that they judge the nets as they stay.
+set unloaded [remove_unloaded_cells]
 puts "cells left without a load, taken out: [llength $unloaded]"
 foreach name $unloaded {
   puts "  $name"
@@ -159,6 +103,9 @@ proc report_summary {label} {
 # overflow at the west stack channel's mouth (GRT-0232). It now goes on, and detailed
 # routing has to clear what is left.
 proc reroute_moved {} {
+  set moved [reattach_pin_diodes]
+  set unloaded [remove_unloaded_cells]
+  puts "pin diodes moved back to their pins: [expr {[llength $moved] / 2}], cells left without a load: [llength $unloaded]"
   global_route -start_incremental
   global_connect
   detailed_placement

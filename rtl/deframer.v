@@ -17,7 +17,8 @@ module deframer (
   output reg frame_start,      // length accepted, bytes follow
   output reg byte_valid,       // payload byte
   output reg [7:0] byte_data,
-  output reg frame_end         // last CRC byte, or a frame cut by a new tag
+  output reg frame_end,        // last CRC byte, or a frame cut by a new tag
+  output checking              // CRC symbols being received
 );
 
   localparam [2:0] IDLE = 3'd0;
@@ -35,6 +36,8 @@ module deframer (
   reg [23:0] crc_received;     // first three CRC bytes, first in bits 7:0
 
   wire [31:0] crc_value;
+
+  assign checking = (state == CHECK);
 
   // SYMBOL DECODE
   wire symbol_data = symbol_valid && !symbol_first;

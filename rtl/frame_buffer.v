@@ -32,7 +32,8 @@ module frame_buffer (
   input [31:0] ram1_read_data,
 
   output reg frame_lost,
-  output sending
+  output sending,
+  output output_busy
 );
 
   // WRITE SIDE STATE
@@ -112,6 +113,10 @@ module frame_buffer (
   assign send_first = (send_index == 10'd0);
   assign send_last = (send_index == send_last_index);
   assign sending = send_active || (queue_count != 2'd0);
+
+  // The MBIST start waits on this rather than on sending, because a good frame
+  // is counted in the cycle of its check but queued only after its last word.
+  assign output_busy = sending || write_closing || frame_good;
 
   always @(*) begin
     case (send_index[1:0])

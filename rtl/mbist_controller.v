@@ -4,7 +4,7 @@ module mbist_controller (
   input             reset_n,
   input             start_toggle,
   input      [7:0]  mask,
-  input             sending,
+  input             frame_busy,
   output reg        soft_reset_hold,
   output            running,
   output reg        done,
@@ -124,7 +124,7 @@ module mbist_controller (
           end
         end
         WAIT_OUTPUT: begin
-          if (!sending) begin
+          if (!frame_busy) begin
             state           <= ENTRY;
             soft_reset_hold <= 1'b1;
           end

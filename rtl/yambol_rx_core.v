@@ -100,6 +100,9 @@ module yambol_rx_core #(
   wire        frame_end;
   wire        frame_lost;
   wire        sending;
+  wire        output_busy;
+  wire        frame_checking;
+  wire        frame_busy;
   wire        send_ready;
   wire [7:0]  send_data;
   wire        send_first;
@@ -393,8 +396,13 @@ module yambol_rx_core #(
     .frame_start  (frame_start),
     .byte_valid   (byte_valid),
     .byte_data    (byte_data),
-    .frame_end    (frame_end)
+    .frame_end    (frame_end),
+    .checking     (frame_checking)
   );
+
+  // A start waits while a frame is in its CRC field, so that no start can meet the
+  // check, and then while the frame is closed, queued and sent.
+  assign frame_busy = output_busy || frame_checking;
 
   frame_buffer u_frame_buffer (
     .clk          (core_clk),
@@ -424,7 +432,8 @@ module yambol_rx_core #(
     .ram1_write_data (frame_ram1_write_data),
     .ram1_read_data  (frame_ram1_read_data),
     .frame_lost   (frame_lost),
-    .sending      (sending)
+    .sending      (sending),
+    .output_busy  (output_busy)
   );
 
   // OUTPUT STAGE
@@ -523,7 +532,7 @@ module yambol_rx_core #(
     .reset_n                 (core_reset_n),
     .start_toggle            (mbist_start_toggle),
     .mask                    (mbist_mask),
-    .sending                 (sending),
+    .frame_busy              (frame_busy),
     .soft_reset_hold         (mbist_hold),
     .running                 (mbist_running),
     .done                    (mbist_done),

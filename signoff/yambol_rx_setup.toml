@@ -101,13 +101,6 @@ sdc = ["constraints/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
 
-# POWER WINDOW
-# one retrain and its catch-up, from the workload run's FIGURE lines
-[power]
-workload = "test=workload"
-from_ns = "retrain_start_ns"
-to_ns = "retrain_end_ns"
-
 # LOGIC
 # lockup latches
 [[allow]]

@@ -6,6 +6,10 @@ Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a
 
 The routed layout, drawn from the release 1.4 run's database of the second ECO.
 
+Release 1.4 (commit 2f5c304) is the current release and is **signed off**. Release 2.0, a lower-power respin of the same chip from its RTL, is being built at the head and is not signed off yet. Its RTL already carries release 1.2's MBIST start change, and its flow puts every macro pin diode back on its pin's own net after each repair, so the two ECOs of releases 1.2 and 1.4 are no longer needed at the head.
+
+Each earlier release rebuilds from its own commit with `make signoff`: release 1.0 from 84eb45a, 1.1 from dba4877, 1.2 from 4fdf7a6, 1.3 from 27c3903 and 1.4 from 2f5c304. The locked testbench is now release 1.2's bench, so such a rebuild reads `lock` failing on `tb/yambol_rx_tb.sv`, and releases 1.0 and 1.1 also read `bench` failing on their MBIST start.
+
 Release 1.4 is the current release and is **signed off**: release 1.2's chip with a second, physical ECO that gives every driven macro input on a net over 50 um a diode on its own net within 30 um, as the floorplan notes (Macro antenna diodes) require. On release 1.2, 258 of the 528 driven macro inputs broke that rule, because placement's repair splits the long macro nets so that the diodes placed before it and their pins fall into different branches. The ECO (`eco/diodes.tcl`, on release 1.2's routed database) moved 95 diodes that stood within reach onto the pins' nets, placed 80 new diodes in the nearest free sites, shifted 100 cells along their rows by at most 1.44 um to open sites where none was free, and rerouted the changed nets. It changes no RTL, constraint, logic or target. `make signoff` on commit 2f5c304, whose message begins "Release 1.4" (`runs/eco2_release_1_4.rst`), rebuilt releases 1.1 and 1.2 byte for byte in a clean clone with an empty build folder, built the second ECO, and ended SIGNOFF PASS for `signoff/yambol_rx.toml`, `signoff/yambol_rx_eco1.toml` and `signoff/yambol_rx_eco2.toml`, with every own check passing, the diode count (0 pins) and `make atpg-sim` among them. `signoff run signoff/yambol_rx_eco2.toml --release` passed on the second ECO's database. The stuck-at patterns and the hand-off views now come from that database.
 
 Release 1.3 added the stuck-at pattern set for production test, from the project's own generator in `atpg/`, which reads the final netlist and the kit's Liberty, and `make atpg-sim` proves the patterns on that netlist in Icarus (`runs/atpg_release_1_3.rst`).
@@ -28,7 +32,7 @@ Figures from the second ECO's sign-off run and own checks in `make signoff` on c
 | hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.033 ns at the fast corner, +0.126 ns at the slow corner | `runs/eco2_release_1_4.rst` |
 | output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/eco2_release_1_4.rst` |
 | slew and load | Liberty limits | met, 0 pins over | `runs/eco2_release_1_4.rst` |
-| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `make eco2-timing-compare` |
+| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `runs/eco2_release_1_4.rst` |
 | throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
 | bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on the patched RTL, 24 of 24 on the patched synthesized and the second ECO's final netlist (MBIST on all eight macros, and the start swept over a frame end) | sign-off `bench`, `gatesim` |
 | MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
@@ -36,16 +40,16 @@ Figures from the second ECO's sign-off run and own checks in `make signoff` on c
 | mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants` |
 | size, logic cells | about 32,000 | 35,690 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
 | die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | sign-off `goals` |
-| utilization on the routed design | at most 52% | 51.76% | `make eco2-layout` |
-| hold buffers | under 8% of cell area | 1.58% | `make eco2-layout` |
-| cells without a load | none | 0 (10 on release 1.0's database) | `make eco2-layout` |
-| macro inputs on nets over 50 um with a diode of their own net within 30 um | every one (floorplan notes, Macro antenna diodes) | 403 of 403, worst 29.5 um (258 failing on release 1.2) | `make eco2-diodes` |
+| utilization on the routed design | at most 52% | 51.76% | `runs/eco2_release_1_4.rst` |
+| hold buffers | under 8% of cell area | 1.58% | `runs/eco2_release_1_4.rst` |
+| cells without a load | none | 0 (10 on release 1.0's database) | `runs/eco2_release_1_4.rst` |
+| macro inputs on nets over 50 um with a diode of their own net within 30 um | every one (floorplan notes, Macro antenna diodes) | 403 of 403, worst 29.5 um (258 failing on release 1.2) | `runs/eco2_release_1_4.rst` |
 | second ECO: cells added, removed, nets rerouted | at most 0, 0, 744, set from the diode count | 0, 0, 437 (diodes are not counted), 77 shifted cells excepted by name, none resized | sign-off `frozen`, `goals` |
 | first ECO (release 1.2): cells added, removed, nets rerouted | at most 135, 22, 306, set from the cone | 101, 10, 237, and no cell moved or resized | `runs/eco1_release_1_2.rst` |
 | stuck-at test coverage of the scanned logic | at least 98% | 98.889%, 97.818% over the whole chip (fault coverage 97.973% and 96.763%), with 2,459 patterns in 59.4 ms at 25 MHz, the same file as release 1.3's | `runs/eco2_release_1_4.rst` |
 | stuck-at patterns on the final netlist | serial, parallel, fault injection | 0 mismatches in 19,882 vectors at the pads and in 2,459 patterns loaded directly, 200 of 200 DT faults detected, 20 of 20 UD faults without a mismatch, one flipped bit caught | `make atpg-sim` |
-| scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `make eco2-scan-final`, `make eco2-layout` |
-| four-state reset | no control output unknown | passes on the final netlist | `make eco2-reset-x` |
+| scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `runs/eco2_release_1_4.rst` |
+| four-state reset | no control output unknown | passes on the final netlist | `runs/eco2_release_1_4.rst` |
 | static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.307% (1.63%), at the retrain window's 79.97 mW | sign-off `ir`, `power` |
 | equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/eco2_release_1_4.rst` |
 | DRC with density | clean | passed, 863 rules | `runs/eco2_release_1_4.rst` |
@@ -64,7 +68,7 @@ The mutants that survive are listed with their reasons in `tb/README.rst`. Every
 
 ## Hand-off views
 
-`make eco2-handoff` builds them for release 1.4 in `build/eco2/handoff/` from the second ECO's database and its sign-off folder, with the pattern file beside them, and was run once after the release 1.4 run. `make handoff` and `make eco-handoff` build the same views of releases 1.1 and 1.2 from their own databases.
+On commit 2f5c304, `make eco2-handoff` built them for release 1.4 from the second ECO's database and its sign-off folder, with the pattern file beside them. At the head, `make handoff` builds the same views in `build/handoff/` from `build/flow/` and its sign-off folder.
 
 | view | source |
 |---|---|
@@ -89,7 +93,6 @@ The tester hand-over is `doc/test.rst` and the chip team's integration notes are
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks (floorplan, routed layout, macro input diodes, port clocks, scan shift, four-state reset, timing comparison) and the generators of the documents' tables |
 | `signoff/` | sign-off configurations of release 1.1 and of the two ECOs, their shared part, locked limits and the pending list |
-| `eco/` | the RTL and bench patches of release 1.2, its ECO scripts, and the diode ECO of release 1.4 |
 | `atpg/` | the stuck-at pattern generator of release 1.3 and, in `atpg/sim/`, its proof on the final netlist |
 | `doc/` | specification, interface, floorplan, design review, test hand-over and integration notes |
 | `runs/` | run table, run records, layout pictures |
@@ -117,13 +120,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
 | `make integration-figures` | regenerate the power, IR drop, clock and board timing figures of `doc/integration.rst` from a sign-off folder |
 | `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
-| `make eco-sources`, `make eco-test` | the patched RTL and bench of release 1.2 in `build/eco/src/`, and their lock, design and bench check |
-| `make eco`, `make eco-gds` | the ECO on release 1.1's routed database, to the ECO's filled GDS in `build/eco/flow/` |
-| `make eco-checks`, `make eco-handoff` | every own check on the ECO database, and its hand-off views |
-| `make eco2`, `make eco2-gds` | the diode ECO on release 1.2's routed database, to its filled GDS in `build/eco2/flow/` |
-| `make eco2-checks`, `make eco2-handoff` | every own check on the second ECO's database, and the hand-off views of release 1.4 with the pattern file |
-| `make diode-check`, `make diode-check-cases` | the macro input diode count on a database (`DIODE_DATABASE`, the second ECO's by default), and its bad-input case |
-| `make atpg` | the stuck-at patterns of the released chip (the second ECO's database), `build/atpg/yambol_rx.stil`, with the fault list and figures |
+| `make diode-check`, `make diode-check-cases` | the macro input diode count on a database (`DIODE_DATABASE`, `build/flow/6_final.odb` by default), and its bad-input case |
+| `make atpg` | the stuck-at patterns of the chip built at the head, `build/atpg/yambol_rx.stil`, with the fault list and figures |
 | `make atpg-sim` | the patterns on the final netlist in Icarus: serial at the pads, parallel, fault injection, bad input |
 | `make atpg-test` | the pattern generator's own tests, as CI runs them |
 
