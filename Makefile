@@ -1,7 +1,7 @@
 SIGNOFF := signoff run signoff/yambol_rx.toml
 ATPG_OUT := build/atpg
 
-.PHONY: all test check model cases early ci signoff scan-final timing-compare timing-compare-cases handoff clean
+.PHONY: all test check model cases early ci signoff listen-power power-reports scan-final timing-compare timing-compare-cases handoff clean
 
 all: place
 
@@ -50,7 +50,7 @@ signoff: $(FLOW_OUT)/6_final.gds
 	$(MAKE) -k $(OWN_CHECKS) || own_rc=$$?; \
 	wait $$signoff_run || signoff_rc=$$?; \
 	cat build/signoff/yambol_rx.log; \
-	$(MAKE) -k timing-compare timing-compare-cases || own_rc=$$?; \
+	$(MAKE) -k timing-compare timing-compare-cases power-reports || own_rc=$$?; \
 	echo "sign-off exit $$signoff_rc, own checks exit $$own_rc"; \
 	test $$signoff_rc -eq 0 -a $$own_rc -eq 0
 
@@ -79,6 +79,36 @@ timing-compare-cases:
 	  --flow-slow $(COMPARE_CASES)_flow_slow_optimistic.tsv --flow-fast $(COMPARE_CASES)_flow_fast.tsv \
 	  > build/signoff/timing_compare_optimistic.log
 	grep -q "^FAIL 1 endpoints" build/signoff/timing_compare_optimistic.log
+
+# POWER AND CLOCK REPORTS
+# The clock tree of a database with sign-off's parasitics and power, and the power by
+# kind, unit and register of a sign-off folder, for the retrain window and for the
+# listening stretch after the last burst, whose power sign-off measures alone.
+SIGNOFF_RUN_OUT ?= build/signoff/yambol_rx
+LISTEN_OUT := build/signoff/yambol_rx_listen
+REPORT_OUT := build/power_reports
+CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_tree.tcl
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+listen-power: $(FLOW_OUT)/6_final.gds
+	signoff run signoff/yambol_rx_listen.toml --only power -j 2 --out $(LISTEN_OUT) > $(LISTEN_OUT).log 2>&1 || \
+	  { tail -20 $(LISTEN_OUT).log; exit 1; }
+	tail -3 $(LISTEN_OUT).log
+
+power-reports: listen-power
+	mkdir -p $(REPORT_OUT)/clock $(REPORT_OUT)/retrain $(REPORT_OUT)/listen
+	CLOCK_DATABASE=$(FLOW_OUT)/6_final.odb CLOCK_OUT=$(REPORT_OUT)/clock \
+	  CLOCK_POWER=$(SIGNOFF_RUN_OUT)/power/instances.tsv \
+	  CLOCK_SPEF_slow=$(SIGNOFF_RUN_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_typical=$(SIGNOFF_RUN_OUT)/parasitics/typ_1p20V_25C.spef \
+	  CLOCK_SPEF_fast=$(SIGNOFF_RUN_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  $(CLOCK_REPORT) > $(REPORT_OUT)/clock/clock_tree.log 2>&1 || { tail -20 $(REPORT_OUT)/clock/clock_tree.log; exit 1; }
+	for window in retrain listen; do \
+	  folder=$(SIGNOFF_RUN_OUT); test $$window = listen && folder=$(LISTEN_OUT); \
+	  $(POWER_BREAKDOWN) --instances $$folder/power/instances.tsv --activity $$folder/activity/activity.tcl \
+	    --report $$folder/report.json --netlist $(FLOW_OUT)/6_final.v --clock-tree $(REPORT_OUT)/clock/clock_tree.tsv \
+	    --out $(REPORT_OUT)/$$window || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff

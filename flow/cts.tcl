@@ -23,21 +23,46 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 
+# CLOCK GATE COPIES
+source flow/clock_gates.tcl
+lassign [copy_clock_gates $clock_gate_cell $clock_leaf_size] gate_count split_count copy_count
+puts "clock gates: $gate_count, split: $split_count, copies added: $copy_count"
+global_connect
+detailed_placement
+
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaves are clusters of 8
-# and the trunk from the north pad to the root at the centre of the sinks is
-# buffered every 100 um. Longer spacing gave more latency, not less.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves are clusters of 8.
+# Release 1.4 built the tree of sg13g2_buf_16 alone, 1,460 buffers that drew 25.5 mW
+# of the 57.6 mW core in the retrain window. Leaves are now sg13g2_buf_4, which drives
+# eight clock pins in 50 um well inside the slew limit, and the trunk and the root
+# sg13g2_buf_8, buffered every 100 um (every 200 um saved 0.3 mW in the estimate and
+# left setup 0.16 ns worse after the tree). The builder gets every clock net but the
+# gates' outputs, which drive their eight sinks directly.
 # The dummy loads are off because the builder finds no layout for sg13g2_inv_4 (CTS-0118).
 # Clock nets keep the default rule, since repair after the tree can stop on ODB-0445
 # with the builder's own rule.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set block [ord::get_db_block]
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate_cell} continue
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($pin in {CLK GATE_N} || ([[[$iterm getInst] getMaster] isBlock] && [string match *CLK $pin]))} {
+      lappend tree_nets [$net getName]
+      break
+    }
+  }
+}
+puts "clock nets given to the tree builder: [llength $tree_nets]"
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name {clkbuf_0_core_clk_core_regs clkbuf_0_core_clk_core} {
   set root [$block findInst $name]

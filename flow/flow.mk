@@ -7,9 +7,10 @@ FLOW_RC := flow/rc.tcl
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads 8
 OPENROAD_TREE_RUN = openroad -exit -no_init -no_splash -threads 4
 PLACE_TIMING_REPAIR ?= 1
+POWER_ACTIVITY ?=
 export FLOW_OUT FLOW_RTL PLACE_TIMING_REPAIR
 
-.PHONY: synth floorplan pdn place cts groute droute eco final place-picture route-picture flow-check flow-clean scan scan-check FORCE
+.PHONY: synth floorplan pdn place cts cts-power groute droute eco final place-picture route-picture flow-check flow-clean scan scan-check FORCE
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its
@@ -28,7 +29,8 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/diodes.tcl flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_SDC)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/diodes.tcl flow/repair.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_gates.tcl flow/diodes.tcl flow/repair.tcl flow/cts_hold.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
+$(eval $(call content_stamp,power_estimate,flow/power_estimate.tcl $(FLOW_SETTINGS) $(FLOW_RC)))
 $(eval $(call content_stamp,groute,flow/route.tcl flow/diodes.tcl flow/corner_timing.tcl $(FLOW_SETTINGS) $(FLOW_RC) $(FLOW_REPAIR_SDC)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,droute,flow/droute.tcl $(FLOW_SETTINGS)))
@@ -66,7 +68,15 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/4_scan.odb $(STAMPS)/cts.sha256
 	STAGE=5_cts CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_slow.log
 	STAGE=5_cts CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/5_cts_fast.log
 
-$(FLOW_OUT)/6_groute.odb: $(FLOW_OUT)/5_cts.odb $(STAMPS)/groute.sha256
+# POWER ESTIMATE
+# The tree's power on the placement's parasitics, at the typical corner, with the
+# activity of POWER_ACTIVITY where it is given.
+cts-power: $(FLOW_OUT)/5_cts_power.rpt
+
+$(FLOW_OUT)/5_cts_power.rpt: $(FLOW_OUT)/5_cts.odb $(STAMPS)/power_estimate.sha256
+	STAGE=5_cts POWER_ACTIVITY=$(POWER_ACTIVITY) $(OPENROAD_TREE_RUN) flow/power_estimate.tcl -log $(FLOW_OUT)/5_cts_power.log
+
+$(FLOW_OUT)/6_groute.odb: $(FLOW_OUT)/5_cts.odb $(STAMPS)/groute.sha256 | $(FLOW_OUT)/5_cts_power.rpt
 	$(OPENROAD_TREE_RUN) flow/route.tcl -log $(FLOW_OUT)/6_groute.log
 	STAGE=6_groute CORNER=slow $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_slow.log
 	STAGE=6_groute CORNER=fast $(OPENROAD_TREE_RUN) flow/corner_timing.tcl -log $(FLOW_OUT)/6_groute_fast.log

@@ -72,6 +72,9 @@ set macro_strap_pitch 10.0
 set place_density 0.62
 set derate 0.05
 
+# CLOCK TREE
+set clock_leaf_size 8                       ;# the kit's fanout limit
+
 # ROUTING
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}

@@ -131,14 +131,14 @@ set notes {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {[$clock is_virtual]} {
-    lappend notes [list $name "virtual, no tree"]
+    lappend notes [list $name "is virtual and has no tree."]
     continue
   }
   set source [lindex [$clock sources] 0]
   if {[$source is_top_level_port]} {
     set bterm [$block findBTerm [get_full_name $source]]
     if {[$bterm getIoType] ne "INPUT"} {
-      lappend notes [list $name "forwarded at output port [$bterm getName], no tree"]
+      lappend notes [list $name "is forwarded at output port [$bterm getName] and has no tree."]
       continue
     }
     set roots($name) [list [$bterm getNet] 0]
@@ -208,7 +208,7 @@ foreach name $clock_names {
             }
           }
           if {$feeds eq ""} {
-            lappend unknowns($name) [list $level $master "$inst_name/$pin" "mux without a clock at its output"]
+            lappend unknowns($name) [list [expr {$level + 1}] $master "$inst_name/$pin" "mux without a clock at its output"]
           } else {
             lappend loads($name) [list "mux $pin, source of $feeds" $master $inst_name $capacitance]
           }
@@ -217,7 +217,7 @@ foreach name $clock_names {
           lappend loads($name) [list $kind $master $inst_name $capacitance]
         }
         default {
-          lappend unknowns($name) [list $level $master "$inst_name/$pin" "unknown cell kind"]
+          lappend unknowns($name) [list [expr {$level + 1}] $master "$inst_name/$pin" "unknown cell kind"]
         }
       }
     }
@@ -230,15 +230,33 @@ foreach name $clock_names {
 
 # ONE CORNER
 # Insertion delay is the late arrival of the active edge at each sink, less the time of
-# the source edge that makes it, with the derates of the constraints.
+# the source edge that makes it, with the derates of the constraints. The arrival at a
+# sink of a generated clock leaves out its source latency, so the late rising source
+# latency that report_clock_latency gives is added to it.
 if {$session_corner ne ""} {
-  if {[dict exists $spef_files $session_corner]} {
-    read_spef [dict get $spef_files $session_corner]
-  } else {
+  if {![dict exists $spef_files $session_corner]} {
     error "no CLOCK_SPEF_$session_corner for the $session_corner corner"
   }
+  read_spef [dict get $spef_files $session_corner]
   sta::find_timing_cmd 1
+
+  sta::redirect_string_begin
+  report_clock_latency -digits 4
+  set latency_report [sta::redirect_string_end]
+  set source_latency {}
+  foreach line [split $latency_report "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> report_clock]} {
+      set edges ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line edges]} {
+    } elseif {$edges eq "rise -> rise" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) source latency} $line -> early late]} {
+      dict set source_latency $report_clock $late
+    }
+  }
+
   foreach name $clock_names {
+    if {![dict exists $source_latency $name]} {
+      error "report_clock_latency gives no source latency for $name"
+    }
     set clock [sta::find_clock $name]
     set waveform [$clock waveform]
     set latencies {}
@@ -256,24 +274,30 @@ if {$session_corner ne ""} {
         continue
       }
       set edge_time [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]
-      lappend latencies [expr {([$path arrival] - $edge_time) * 1e9}]
+      lappend latencies [expr {([$path arrival] - $edge_time) * 1e9 + [dict get $source_latency $name]}]
     }
     if {[llength $latencies] == 0} {
-      puts "LATENCY $name 0 - - - $untimed"
+      puts "LATENCY $name 0 - - - $untimed [dict get $source_latency $name]"
       continue
     }
     set low [tcl::mathfunc::min {*}$latencies]
     set high [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts [format "LATENCY %s %d %.4f %.4f %.4f %d" $name [llength $latencies] $low $mean $high $untimed]
+    puts [format "LATENCY %s %d %.4f %.4f %.4f %d %.4f" $name [llength $latencies] $low $mean $high $untimed \
+      [dict get $source_latency $name]]
   }
+
+  # Worst setup pair
+  # report_clock_skew adds the setup uncertainty, which is taken out again here.
   sta::redirect_string_begin
   report_clock_skew -setup -digits 4
   set skew_report [sta::redirect_string_end]
   foreach line [split $skew_report "\n"] {
-    if {[regexp {^Clock (\S+)} $line -> skew_clock]} continue
-    if {[regexp {^\s*(-?[0-9.]+) setup skew} $line -> skew]} {
-      puts "SKEW $skew_clock $skew"
+    if {[regexp {^Clock (\S+)} $line -> skew_clock]} {
+      set uncertainty 0.0
+    } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty} $line -> uncertainty]} {
+    } elseif {[regexp {^\s*(-?[0-9.]+) setup skew} $line -> skew]} {
+      puts [format "SKEW %s %.4f" $skew_clock [expr {$skew - $uncertainty}]]
     }
   }
   exit 0
@@ -340,7 +364,7 @@ set latency {}
 set skews {}
 foreach corner $corners {
   if {![dict exists $spef_files $corner]} {
-    lappend notes [list - "$corner corner not timed, CLOCK_SPEF_$corner is not set"]
+    lappend notes [list "" "The $corner corner was not timed, because CLOCK_SPEF_$corner is not set."]
     continue
   }
   set ::env(CLOCK_CORNER) $corner
@@ -362,8 +386,11 @@ foreach corner $corners {
 }
 
 # FIGURES
-proc value {number} {
-  expr {$number eq "" ? "-" : [format %.6f $number]}
+proc value {number {digits 6}} {
+  if {$number eq "" || $number eq "-"} {
+    return "-"
+  }
+  return [format %.${digits}f $number]
 }
 
 proc accumulate {variable keys amount} {
@@ -391,16 +418,15 @@ proc row {args} {
 }
 
 foreach name $clock_names {
-  set summary($name) {}
 
   # Tree cells
   set groups {}
   set network_power 0.0
   foreach cell $cells($name) {
-    lassign $cell kind level master inst
+    lassign $cell kind level master inst gated
     set cell_power [power_of $inst]
     row $name cell $kind $level $master $inst 1 [value $cell_power] mW
-    set key [list $kind $level $master]
+    set key [list $kind $level $master [expr {$gated ? "behind a gate" : "ungated"}]]
     dict incr groups $key
     if {$cell_power ne ""} {
       accumulate group_power [list $name $key] $cell_power
@@ -409,12 +435,12 @@ foreach name $clock_names {
       }
     }
   }
-  foreach key [lsort -index 1 -integer [lsort -index 0 [dict keys $groups]]] {
-    lassign $key kind level master
+  foreach key [lsort -index 1 -integer [lsort -index 0 [lsort -index 3 [dict keys $groups]]]] {
+    lassign $key kind level master state
     set group_total [expr {$power_file eq "" ? "" : [dict get $group_power $name $key]}]
-    row $name tree $kind $level $master - [dict get $groups $key] [value $group_total] mW
+    row $name tree $kind $level $master $state [dict get $groups $key] [value $group_total] mW
     if {$group_total ne ""} {
-      row $name energy $kind $level $master - [dict get $groups $key] [value [expr {$group_total * $core_period}]] pJ
+      row $name energy $kind $level $master $state [dict get $groups $key] [value [expr {$group_total * $core_period}]] pJ
     }
   }
 
@@ -451,8 +477,9 @@ foreach name $clock_names {
       row $name power sinks - - $state $state_count [value $state_power] mW
       row $name energy sinks - - $state $state_count [value [expr {$state_power * $core_period}]] pJ
     }
-    row $name power network - - "buffers, inverters, gates and mux" [llength $cells($name)] [value $network_power] mW
-    row $name energy network - - "buffers, inverters, gates and mux" [llength $cells($name)] [value [expr {$network_power * $core_period}]] pJ
+    set network_cells [llength [lsearch -all -not -index 0 $cells($name) pad]]
+    row $name power network - - "buffers, inverters, gates and mux" $network_cells [value $network_power] mW
+    row $name energy network - - "buffers, inverters, gates and mux" $network_cells [value [expr {$network_power * $core_period}]] pJ
   }
   set summary($name) [list $network_power $sink_capacitance]
 
@@ -498,19 +525,20 @@ foreach name $clock_names {
   # Insertion delay
   foreach corner $corners {
     if {![dict exists $latency $name $corner]} continue
-    lassign [dict get $latency $name $corner] count low mean high untimed
+    lassign [dict get $latency $name $corner] count low mean high untimed source
+    row $name latency $corner - - "source latency" - $source ns
     row $name latency $corner - - min $count $low ns
     row $name latency $corner - - mean $count $mean ns
     row $name latency $corner - - max $count $high ns
-    row $name latency $corner - - skew $count [expr {$count ? [format %.4f [expr {$high - $low}]] : "-"}] ns
+    row $name latency $corner - - skew $count [value [expr {$count ? $high - $low : "-"}] 4] ns
     row $name latency $corner - - "sinks without a clock arrival" $untimed - -
     if {[dict exists $skews $name $corner]} {
-      row $name latency $corner - - "setup skew of report_clock_skew" - [dict get $skews $name $corner] ns
+      row $name latency $corner - - "worst setup pair skew" - [dict get $skews $name $corner] ns
     }
   }
 }
 foreach note $notes {
-  row [lindex $note 0] note - - - [lindex $note 1] - - -
+  row [expr {[lindex $note 0] eq "" ? "-" : [lindex $note 0]}] note - - - [lindex $note 1] - - -
 }
 close $table
 
@@ -567,8 +595,8 @@ foreach name $clock_names {
   }
   lappend rows [list $name [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] $deepest \
     $gated $ungated [format %.0f $total_length] $unrouted [format %.3f $sink_capacitance] \
-    [expr {$power_file eq "" ? "-" : [format %.3f $network_power]}] \
-    [expr {$power_file eq "" ? "-" : [format %.2f [expr {$network_power * $core_period}]]}]]
+    [value [expr {$power_file eq "" ? "-" : $network_power}] 3] \
+    [value [expr {$power_file eq "" ? "-" : $network_power * $core_period}] 2]]
 }
 rst_table $document {clock buffers inverters gates levels "gated sinks" "ungated sinks" "wire (um)" "nets without wire" \
   "sink pins (pF)" "network (mW)" "network (pJ/cycle)"} $rows
@@ -589,37 +617,39 @@ set rows {}
 foreach name $clock_names {
   set groups {}
   foreach cell $cells($name) {
-    dict incr groups [lrange $cell 0 2]
+    lassign $cell kind level master inst gated
+    dict incr groups [list $kind $level $master [expr {$gated ? "behind a gate" : "ungated"}]]
   }
   set previous_level ""
-  foreach key [lsort -index 1 -integer [lsort -index 0 [dict keys $groups]]] {
-    lassign $key kind level master
-    set group_total [expr {$power_file eq "" ? "-" : [format %.3f [dict get $group_power $name $key]]}]
+  foreach key [lsort -index 1 -integer [lsort -index 0 [lsort -index 3 [dict keys $groups]]]] {
+    lassign $key kind level master state
+    set group_total [value [expr {$power_file eq "" ? "-" : [dict get $group_power $name $key]}] 3]
     set length "-"
     if {$level ne $previous_level && [dict exists $level_length $name $level]} {
       set length [format %.0f [dict get $level_length $name $level]]
     }
     set previous_level $level
-    lappend rows [list $name $level $kind $master [dict get $groups $key] $group_total $length]
+    lappend rows [list $name $level $kind $master $state [dict get $groups $key] $group_total $length]
   }
 }
-rst_table $document {clock level kind master count "power (mW)" "wire driven (um)"} $rows
+rst_table $document {clock level kind master gating count "power (mW)" "wire driven (um)"} $rows
 
 set rows {}
 foreach name $clock_names {
   foreach corner $corners {
     if {![dict exists $latency $name $corner]} continue
-    lassign [dict get $latency $name $corner] count low mean high untimed
-    set skew [expr {$count ? [format %.3f [expr {$high - $low}]] : "-"}]
-    set tool_skew [expr {[dict exists $skews $name $corner] ? [format %.3f [dict get $skews $name $corner]] : "-"}]
-    lappend rows [list $name $corner $count [format %.3f $low] [format %.3f $mean] [format %.3f $high] $skew $tool_skew]
+    lassign [dict get $latency $name $corner] count low mean high untimed source
+    set skew [value [expr {$count ? $high - $low : "-"}] 3]
+    set pair_skew [value [expr {[dict exists $skews $name $corner] ? [dict get $skews $name $corner] : "-"}] 3]
+    lappend rows [list $name $corner $count [value $source 3] [value $low 3] [value $mean 3] [value $high 3] $skew $pair_skew]
   }
 }
 if {[llength $rows] > 0} {
-  puts $document "Insertion delay is the late arrival at each sink with the derates of the constraints.\
-    Skew is the spread of those arrivals, and the setup skew is the one that report_clock_skew gives\
-    with uncertainty and CRPR.\n"
-  rst_table $document {clock corner sinks "min (ns)" "mean (ns)" "max (ns)" "skew (ns)" "setup skew (ns)"} $rows
+  puts $document "Insertion delay is the late arrival at each sink from the clock's source port, with the\
+    derates of the constraints, and out_clk includes its source latency through the divider. Skew is the spread\
+    of those arrivals. The pair skew is the worst setup pair of report_clock_skew with CRPR and without\
+    uncertainty, and its pins include clock gate inputs.\n"
+  rst_table $document {clock corner sinks "source (ns)" "min (ns)" "mean (ns)" "max (ns)" "skew (ns)" "pair skew (ns)"} $rows
 }
 
 set rows {}
@@ -632,7 +662,7 @@ if {[llength $rows] > 0} {
   rst_table $document {clock pin master reason} $rows
 }
 foreach note $notes {
-  puts $document "* [lindex $note 0]: [lindex $note 1]"
+  puts $document "* [string trim [join $note]]"
 }
 close $document
 puts "CLOCK TREE WRITTEN $out"

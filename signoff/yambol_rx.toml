@@ -21,3 +21,11 @@ to_ns = "retrain_end_ns"
 name = "release_1_1_mbist_start"
 patch = "tests/cases/release_1_1_mbist_start.patch"
 fails = "bench:run/test=mbist_traffic"
+
+# POWER
+# Release 1.4 drew 79.97 mW in the retrain window, 22.37 mW of it in the pads. The
+# core may draw at most 49.0 mW there, 15% below release 1.4's 57.6 mW, and the pads
+# stay as they are.
+[[goal]]
+figure = "power_mw"
+max = 71.4
