@@ -18,17 +18,18 @@ set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
-# SCAN LINKS
-# The stitched links are new nets, some of them long, so slew and load are repaired first.
-estimate_parasitics -placement
-repair_design
-
 # CLOCK GATE COPIES
 source flow/clock_gates.tcl
 lassign [copy_clock_gates $clock_gate_cell $clock_leaf_size] gate_count split_count copy_count
 puts "clock gates: $gate_count, split: $split_count, copies added: $copy_count"
 global_connect
 detailed_placement
+
+# SCAN LINKS AND ENABLES
+# The stitched links and the enables and test enables of the gate copies are new or
+# wider nets, some of them long, so slew and load are repaired first.
+estimate_parasitics -placement
+repair_design
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clusters of 8.
