@@ -89,20 +89,25 @@ We chose the removal over keeping placement's repair away from the diode nets. T
 
 We hold the rule with ``make diode-check``. A driven macro input needs a diode when its net, measured as the flow measures it (half the perimeter around the net's pins other than diodes), is longer than 50 um, and that diode must stand on the input's own net with its centre within 30 um of the pin. The limit of 30 um is what the pre-placed diodes met (21.3 um at worst in the third routed run). It also keeps the unguarded stretch between pin and diode well below the 50 um that the rule lets any net run without a diode. The check fails on any pin that breaks the rule and prints each of them. On the final databases of releases 1.1 and 1.2 it counts 258 such pins among 404 on long nets. 249 of them have no diode on their net, and 9 share one with a distant pin (254.6 um at worst).
 
-Release 1.4 meets the rule on the released chip by a second ECO on release 1.2's routed database (``eco/diodes.tcl``), and the frozen flow is unchanged. For each pin that fails, in order of preference:
-
-- A pin diode that stands within 30 um on a net without a macro pin, where placement's repair left it, is moved onto the pin's net. Only wiring changes.
-- Failing that, a pin diode within 30 um whose own pins stay guarded without it is moved likewise.
-- Otherwise a new diode goes into the free site nearest the pin. Where no free site lies within 30 um, the signal cells of a stretch of one row are packed towards its ends, each by at most a diode's width, to join the scattered free sites into one. The stretch grows only until it holds three free sites, but it has no length limit. Clock tree buffers, clock gates and latches stay in place, and registers move only if nothing else opens a site.
-- As a last resort, a pin diode within reach is taken from its own pin, which then gets a new diode within its own reach.
-
-Cells left driving only diodes are then removed, as in the flow. The changed nets are routed again with every other wire in place, and the antenna repair runs as in the flow.
-
-A new layout would mend the cause instead. A step right after placement's repair would move each pin diode onto the branch that carries its own pin, add one where a branch to a macro pin has none, and release the rest, before the clock tree is built.
+Release 1.4 met the rule by a second ECO on release 1.2's routed database, which moved or added diodes where the pins had none. Release 2.0 meets it at the cause. Each pin diode records the macro pin it was placed for, and after every repair (at placement, after the clock tree, on the global routes and in each ECO round on the routed database) a diode that the repair left on another branch goes back onto its pin's net. It stays where it was placed, within 30 um of the pin, so the rows beside the pins need no room for new diodes and no wires are added there late. The cells that then drive only diodes are taken out as above. On release 2.0's first placement 236 diodes went back to their pins and 19 cells were taken out.
 
 Every flop has a reset pin, and those without a reset in the RTL tie it high. One tie cell for each tied pin took 17,300 um2 (0.86% of the core) in the third routed run, which ended at 52.23%. Neighbouring ties within a 40 um square now share a cell, up to the library's fanout of eight, and the closure run ended at 51.72%.
 
 Macro edges sit on the 0.48 um column grid. Neighbouring survivor macros stand 2 um apart, because their wells reach their edges and NW.b wants 0.62 um between wells. Rows are cut 10 um around every macro, so no cell is placed in that halo. Below the macros the ADC capture and FIFO settle under the ADC pads at the south-west, and the output stage under the output pads at the south-east.
+
+Clock tree
+----------
+
+The ``core_clk`` tree starts at the ``core_clk`` pad in the middle of the north edge, and its root stands at the centre of the sinks in the logic band. The kit's fanout limit of eight holds on clock nets too, so every leaf drives at most eight clock pins.
+
+Release 1.4's tree was built of ``sg13g2_buf_16`` alone, 1,460 buffers in up to 16 levels, and drew 25.5 mW of the 57.6 mW core in the retrain window. Each clock gate had a tree of its own below it, and those trees held two thirds of the buffers. Release 2.0's tree is built for power:
+
+- Every clock gate with more than eight registers is copied, one copy for each group of at most eight registers, split by location. Each copy takes the gate's enable, test enable and clock, and drives its registers directly. 90 of the 137 gates were split into 423 gates in all.
+- The tree builder gets only the ungated clock nets. The gates are sinks of the register tree, so no gated net has a tree of its own.
+- Leaves are ``sg13g2_buf_4``, which drives eight clock pins within 50 um well inside the 150 ps slew limit. The trunk and the root are ``sg13g2_buf_8``, buffered every 100 um.
+- The macros' clock gates climb the tree until each macro's clock leads its read registers, as before.
+
+Registers behind a gate are clocked one gate delay after their ungated neighbours, about what one more leaf buffer would add. The tree builder does not balance that delay, and the hold repair after the tree covers it. The figures of each tree are in the release 2.0 run record.
 
 Power grid
 ----------

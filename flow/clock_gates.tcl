@@ -1,23 +1,25 @@
 # CLOCK GATE COPIES
 # The tree builder gave each gated net a tree of its own, one to nine buffers for a net
 # of 8 to 32 sinks, and these trees held two thirds of the clock buffers of release 1.4.
-# Each gate with more than eight sinks is copied instead, one copy for each group of at
-# most eight sinks, split by location, so that every gate drives its registers directly
-# and sits among them as one sink of the register tree. A copy takes the gate's enable,
-# test enable and clock.
-proc sink_groups {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# Each gate is copied instead, one copy for each group of sinks, so that every gate
+# drives its registers directly and sits among them as one sink of the register tree.
+# A copy takes the gate's enable, test enable and clock. The sinks are split by location
+# until each group holds at most limit sinks within a box of span half perimeter, and
+# the gates are split by count alone. A tighter box gave 1,208 gates, whose clock pins
+# then took a register tree of 877 buffers.
+proc sink_groups {points limit span} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span} {
+    return [list $points]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-  set groups [expr {([llength $points] + $limit - 1) / $limit}]
+  set groups [expr {max(2, ([llength $points] + $limit - 1) / $limit)}]
   set first [expr {(($groups + 1) / 2) * [llength $points] / $groups}]
-  concat [sink_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [sink_groups [lrange $sorted $first end] $limit]
+  concat [sink_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [sink_groups [lrange $sorted $first end] $limit $span]
 }
 
 proc move_to_centre {inst group} {
@@ -43,9 +45,9 @@ proc copy_clock_gates {master_name limit} {
         lappend points [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
       }
     }
-    if {[llength $points] <= $limit} continue
+    set groups [sink_groups $points $limit Inf]
+    if {[llength $groups] == 1} continue
     incr split
-    set groups [sink_groups $points $limit]
     move_to_centre $gate [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {

@@ -20,7 +20,7 @@ set_dont_use $dont_use_cells
 
 # CLOCK GATE COPIES
 source flow/clock_gates.tcl
-lassign [copy_clock_gates $clock_gate_cell $clock_leaf_size] gate_count split_count copy_count
+lassign [copy_clock_gates $clock_gate_cell $clock_gate_group] gate_count split_count copy_count
 puts "clock gates: $gate_count, split: $split_count, copies added: $copy_count"
 global_connect
 detailed_placement
@@ -35,7 +35,7 @@ repair_design
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clusters of 8.
 # Release 1.4 built the tree of sg13g2_buf_16 alone, 1,460 buffers that drew 25.5 mW
 # of the 57.6 mW core in the retrain window. Leaves are now sg13g2_buf_4, which drives
-# eight clock pins in 50 um well inside the slew limit, and the trunk and the root
+# eight clock pins in 50 um inside the slew limit, and the trunk and the root
 # sg13g2_buf_8, buffered every 100 um (every 200 um saved 0.3 mW in the estimate and
 # left setup 0.16 ns worse after the tree). The builder gets every clock net but the
 # gates' outputs, which drive their eight sinks directly.
@@ -59,10 +59,11 @@ foreach net [$block getNets] {
 puts "clock nets given to the tree builder: [llength $tree_nets]"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
-  -sink_clustering_max_diameter 50 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none \
+  -sink_clustering_max_diameter $clock_leaf_span -distance_between_buffers 100 -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name {clkbuf_0_core_clk_core_regs clkbuf_0_core_clk_core} {
@@ -153,6 +154,75 @@ foreach load [[[$forward findITerm Q] getNet] getITerms] {
   }
 }
 puts "out_clk register $levels levels up, $resized pad buffers resized"
+
+# CLOCK SLEW
+# Sign-off holds every clock pin to 150 ps at the typical corner, a limit that the
+# Liberty files and the constraints do not give the flow. Each clock pin is held here
+# to clock_slew_limit at the slow corner, after the macro clocks, the divider and the
+# forwarded clock have climbed the tree. A leaf buffer over it is upsized, a gate over
+# it gets a sg13g2_buf_4 among its sinks, and the sinks of a sg13g2_buf_16 that is
+# still over it are split into groups by location, each behind a sg13g2_buf_4 of its own.
+# The gate is the kit's only one, of drive 1, and eight sinks spread by location read up
+# to 591 ps at the typical corner on the first tree without this step.
+proc buffer_loads {net points} {
+  global slew_buffers
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_slew_buffer_$slew_buffers]
+  set output [odb::dbNet_create $block clock_slew_net_$slew_buffers]
+  foreach point $points {
+    [lindex $point 0] disconnect
+    [lindex $point 0] connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  move_to_centre $buffer $points
+  $buffer setPlacementStatus PLACED
+  incr slew_buffers
+}
+
+proc net_loads {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  return $points
+}
+set slew_buffers 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set drivers {}
+  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */GATE_N] [get_pins -quiet */A_CLK] \
+                 [get_pins -quiet */A_BIST_CLK]] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_property [get_cells -of_objects $driver] ref_name]
+    }
+  }
+  puts "clock slew pass $pass: [dict size $drivers] drivers with a clock pin over $clock_slew_limit ns"
+  if {[dict size $drivers] == 0 || $pass == 5} break
+  dict for {name master} $drivers {
+    set inst [$block findInst $name]
+    switch -- $master {
+      sg13g2_buf_4 {replace_cell $name sg13g2_buf_8}
+      sg13g2_buf_8 {replace_cell $name sg13g2_buf_16}
+      sg13g2_slgcp_1 {
+        set gclk [[$inst findITerm GCLK] getNet]
+        buffer_loads $gclk [net_loads $gclk]
+      }
+      sg13g2_buf_16 {
+        set net [[$inst findITerm X] getNet]
+        set span [expr {round($clock_leaf_span * [$block getDbUnitsPerMicron])}]
+        foreach group [sink_groups [net_loads $net] $clock_leaf_size $span] {
+          buffer_loads $net $group
+        }
+      }
+      default {puts "clock slew: $name ($master) left as it is"}
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "clock slew buffers: $slew_buffers"
 
 # PORT BUDGETS
 set ::clock_tree_built 1

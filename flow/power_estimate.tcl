@@ -49,10 +49,13 @@ puts "pins annotated from [expr {$activity_file eq "" ? "no file" : $activity_fi
 # OpenSTA passes the whole clock through a clock gate. Every gate output and the clock
 # pins behind it take the clock's rate times the share of cycles in which the enable
 # is high, its duty.
+# The duties are all read before any is set, because each new activity makes the
+# timer propagate every activity again on the next read.
 set clock_rate [expr {2.0e9 / $clock_period_ps * 1000.0}]
+set gates [get_cells -hierarchical * -filter "ref_name == $clock_gate_cell"]
+set duties [lmap gate $gates {lindex [get_property [get_pins [get_full_name $gate]/GATE] activity] 1}]
 set gated 0
-foreach gate [get_cells -hierarchical * -filter "ref_name == $clock_gate_cell"] {
-  set duty [lindex [get_property [get_pins [get_full_name $gate]/GATE] activity] 1]
+foreach gate $gates duty $duties {
   set rate [expr {$clock_rate * $duty}]
   set output [get_pins [get_full_name $gate]/GCLK]
   sta::set_power_pin_activity $output $rate 0.5
@@ -69,7 +72,7 @@ set totals {}
 set counts {}
 foreach inst [get_cells -hierarchical *] {
   set master [get_property $inst ref_name]
-  if {![regexp {^(clkbuf|clkinv)} [get_full_name $inst]] && $master ne $clock_gate_cell} continue
+  if {![regexp {^(clkbuf|clkinv|clock_slew_buffer)} [get_full_name $inst]] && $master ne $clock_gate_cell} continue
   dict incr counts $master
   set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
   dict set totals $master [expr {([dict exists $totals $master] ? [dict get $totals $master] : 0.0) + $power}]

@@ -74,6 +74,9 @@ set derate 0.05
 
 # CLOCK TREE
 set clock_leaf_size 8                       ;# the kit's fanout limit
+set clock_leaf_span 50.0                   ;# diameter of a leaf's sinks, um
+set clock_gate_group 8                     ;# sinks of one gate copy, at most
+set clock_slew_limit 0.18                  ;# ns at the slow corner, a margin below 1.5 times the typical
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
