@@ -326,3 +326,36 @@ Release 1.4 adds the diode count (``scripts/check_diodes.tcl`` with ``scripts/di
      - None for this release. The count must read every net type if a macro data net is ever marked otherwise.
      - not covered
 
+
+Release 2.0 clock gating and clock tree
+---------------------------------------
+
+Release 2.0 changes no RTL for power. Its changes are in the flow at the clock tree: every clock gate with more than eight registers is copied into groups of at most eight, the tree builder gets only the ungated clock nets, and the buffers are smaller. A reader with no part in these changes compared the synthesized netlist with the clock-tree database of a development build (``build/flow/5_cts.odb`` of commit 43b833d, whose synthesis and placement are byte for byte the release run's) with scripts of their own, and the tree with release 1.4's final database.
+
+On the gating the reader found no fault:
+
+- The same 3,064 clock pins are gated in both databases (3,048 flops and the 16 macro clock pins), and no register gained, lost or changed its gate. The four scan lockup latches are the only new sinks.
+- For every gated register, the first cell that drives its gate's enable, after buffers, is the same instance and pin as in synthesis, and every copy's enable, test enable and clock come from the same sources as its original.
+- Every gate's test enable comes from the ``scan_en`` pad through buffers alone, so every gate is open in shift. Each gate drives at most eight pins, all of them clock pins.
+- Four enables were read back to the RTL (the burst detector's sample rings, the LMS accumulators, one ADC FIFO entry and the add-compare-select's best state). Each opens the gate exactly in the cycles in which the register loads, so a closed gate means that the register holds, and no gating can change a register's value in func, shift or capture.
+- The enables' setup and hold to their gates were +0.628 ns at the slow corner and +0.072 ns at the fast corner on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Each copied gate, ``sg13g2_slgcp_1`` of drive 1 and the kit's only gate with a test enable, drove its eight registers directly, however far apart they stood. At the typical corner 2,598 clock pins read over sign-off's 150 ps (591 ps at ``u_survivor_memory`` ``trace_state[1]``, behind a gate whose seven sinks span 687 um). Even eight sinks within 50 um read 149 to 163 ps. The flow could not see it, because the Liberty limits on clock pins lie far above 150 ps and the constraints set none.
+     - serious
+     - The flow now holds every clock pin to 0.18 ns at the slow corner after the tree has settled. A gate over it gets a ``sg13g2_buf_4`` among its sinks, a leaf buffer is upsized, and the sinks of a ``sg13g2_buf_16`` still over it are split behind buffers of their own. Splitting the copies by a 50 um box instead gave 1,208 gates and cost 5 mW more in the estimate.
+     - sign-off ``clocks`` (slew at the typical corner), release 2.0 run
+   * - C2
+     - One ``out_clk`` leaf, a ``sg13g2_buf_8`` driving the output reset synchronizer and five output data registers over 636 um, read 185 ps at the typical corner on the global routes. Release 1.4's ``sg13g2_buf_16`` met the limit over the same span.
+     - moderate
+     - The same step upsizes the leaf and, where that is not enough, splits its sinks by location behind buffers of their own.
+     - sign-off ``clocks``, release 2.0 run

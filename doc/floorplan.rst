@@ -102,12 +102,13 @@ The ``core_clk`` tree starts at the ``core_clk`` pad in the middle of the north 
 
 Release 1.4's tree was built of ``sg13g2_buf_16`` alone, 1,460 buffers in up to 16 levels, and drew 25.5 mW of the 57.6 mW core in the retrain window. Each clock gate had a tree of its own below it, and those trees held two thirds of the buffers. Release 2.0's tree is built for power:
 
-- Every clock gate with more than eight registers is copied, one copy for each group of at most eight registers, split by location. Each copy takes the gate's enable, test enable and clock, and drives its registers directly. 90 of the 137 gates were split into 423 gates in all.
+- Every clock gate with more than eight registers is copied, one copy for each group of at most eight registers, split by location. Each copy takes the gate's enable, test enable and clock. 90 of the 137 gates were split into 423 gates in all.
 - The tree builder gets only the ungated clock nets. The gates are sinks of the register tree, so no gated net has a tree of its own.
-- Leaves are ``sg13g2_buf_4``, which drives eight clock pins within 50 um well inside the 150 ps slew limit. The trunk and the root are ``sg13g2_buf_8``, buffered every 100 um.
+- Leaves are ``sg13g2_buf_4``, which drives eight clock pins within 50 um. The trunk and the root are ``sg13g2_buf_8``, buffered every 100 um.
 - The macros' clock gates climb the tree until each macro's clock leads its read registers, as before.
+- Every clock pin is then held to 0.18 ns at the slow corner, which keeps it below sign-off's 150 ps at the typical corner. The gate is the kit's only one with a test enable and has drive 1, so a gate whose registers stand apart gets a ``sg13g2_buf_4`` among them (380 of the 423), and a leaf over the limit is upsized or split.
 
-Registers behind a gate are clocked one gate delay after their ungated neighbours, about what one more leaf buffer would add. The tree builder does not balance that delay, and the hold repair after the tree covers it. The figures of each tree are in the release 2.0 run record.
+Registers behind a gate are clocked one gate delay, and most of them one buffer delay, after their ungated neighbours. The tree builder does not balance that delay, and the hold repair after the tree covers it. The figures of each tree are in the release 2.0 run record.
 
 Power grid
 ----------

@@ -5,8 +5,8 @@
 # drives its registers directly and sits among them as one sink of the register tree.
 # A copy takes the gate's enable, test enable and clock. The sinks are split by location
 # until each group holds at most limit sinks within a box of span half perimeter, and
-# the gates are split by count alone. A tighter box gave 1,208 gates, whose clock pins
-# then took a register tree of 877 buffers.
+# the gates are split by count alone. A 50 um box gave 1,208 gates, whose clock pins
+# took the register tree to 880 buffers.
 proc sink_groups {points limit span} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]

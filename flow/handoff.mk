@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # GDS, netlist, abstract, Liberty at three corners, SPEF at maximum, nominal and minimum
-# RC, and the SDC of every mode. The parasitics are sign-off's own extraction, which
+# RC, the SDC of every mode and the stuck-at patterns. The parasitics are sign-off's own extraction, which
 # make signoff leaves in its output folder, and that run must be of the same database.
 HANDOFF_OUT ?= build/handoff
 SIGNOFF_OUT ?= build/signoff/yambol_rx
@@ -10,7 +10,7 @@ HANDOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 HANDOFF_SPEF_fast = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_VIEWS = yambol_rx.gds yambol_rx.v yambol_rx.lef yambol_rx_rc_max.spef yambol_rx_rc_nom.spef \
   yambol_rx_rc_min.spef yambol_rx_slow_1p08V_125C.lib yambol_rx_typ_1p20V_25C.lib yambol_rx_fast_1p32V_m40C.lib \
-  $(foreach mode,func shift capture mbist tap,yambol_rx_$(mode).sdc)
+  $(foreach mode,func shift capture mbist tap,yambol_rx_$(mode).sdc) yambol_rx.stil
 
 .PHONY: handoff pin-list pin-list-check
 
@@ -19,7 +19,7 @@ HANDOFF_VIEWS = yambol_rx.gds yambol_rx.v yambol_rx.lef yambol_rx_rc_max.spef ya
 # without a message in a timer of its own.
 HANDOFF_LOGS = $(HANDOFF_OUT)/logs
 
-handoff: $(FLOW_OUT)/6_final.gds
+handoff: $(FLOW_OUT)/6_final.gds $(ATPG_OUT)/yambol_rx.stil
 	@for spef in $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typical) $(HANDOFF_SPEF_fast); do \
 	  test -s $$spef || { echo "FAIL no sign-off extraction $$spef, run make signoff first"; exit 1; }; \
 	done
@@ -30,6 +30,7 @@ handoff: $(FLOW_OUT)/6_final.gds
 	cd $(HANDOFF_OUT) && rm -f $(HANDOFF_VIEWS) logs/*.log
 	cp $(FLOW_OUT)/6_final.gds $(HANDOFF_OUT)/yambol_rx.gds
 	cp $(FLOW_OUT)/6_final.v $(HANDOFF_OUT)/yambol_rx.v
+	cp $(ATPG_OUT)/yambol_rx.stil $(HANDOFF_OUT)/yambol_rx.stil
 	cp $(HANDOFF_SPEF_slow) $(HANDOFF_OUT)/yambol_rx_rc_max.spef
 	cp $(HANDOFF_SPEF_typical) $(HANDOFF_OUT)/yambol_rx_rc_nom.spef
 	cp $(HANDOFF_SPEF_fast) $(HANDOFF_OUT)/yambol_rx_rc_min.spef

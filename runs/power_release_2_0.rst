@@ -97,50 +97,61 @@ Causes and estimates
 Changes
 -------
 
-Each change was judged after the clock tree on release 2.0's placement (``build/flow/4_scan.odb``, the same for every variant), with the flow's power estimate at the typical corner on the placement's parasitics and release 1.4's retrain-window activity, annotated by pin name. Variants A to F were read with OpenSTA's own activity through the gates, and J, L and the chosen tree with ``flow/power_estimate.tcl`` (``make cts-power``), which sets each gate's output to the enable's duty. Both readings gave 12.1 mW for J. Release 1.4's own tree on its own placement reads 26.2 mW in the same estimate, against sign-off's 25.48 mW on the routed database.
+Each change was judged after the clock tree on release 2.0's placement (``build/flow/4_scan.odb``, the same for every variant), with the flow's power estimate at the typical corner on the placement's parasitics and release 1.4's retrain-window activity, annotated by pin name. Variants A to F were read with OpenSTA's own activity through the gates, and the rest with ``flow/power_estimate.tcl`` (``make cts-power``), which sets each gate's output to the enable's duty. Both readings gave 12.1 mW for J. Release 1.4's own tree on its own placement reads 26.2 mW in the same estimate, against sign-off's 25.48 mW on the routed database. The clock-pin slew is the worst at the typical corner on the placement's parasitics, against sign-off's limit of 150 ps.
 
-=====================================  ========  ==============  =========  =========  ==========
-variant after the tree                 buffers   clock network   setup      hold       hold cells
-                                                 estimate (mW)   (ns)       (ns)       (% area)
-=====================================  ========  ==============  =========  =========  ==========
-release 1.4's tree (own placement)     1,460     26.2            -0.136     +0.026     1.31
-A: buf_2 leaves, buf_8 tree,           1,448     17.5            -0.020     +0.029     1.86
+=====================================  =====  ========  ==============  ========  =======  =======  ==========
+variant after the tree                 gates  buffers   clock network   slew      setup    hold     hold cells
+                                                        estimate (mW)   (ps)      (ns)     (ns)     (% area)
+=====================================  =====  ========  ==============  ========  =======  =======  ==========
+release 1.4's tree (own placement)     137    1,460     26.2            --        -0.136   +0.026   1.31
+A: buf_2 leaves, buf_8 tree,           137    1,448     17.5            --        -0.020   +0.029   1.86
 buf_16 root
-B: buf_4 leaves, buf_4 and buf_8       1,448     15.5            +0.005     +0.028     1.39
+B: buf_4 leaves, buf_4 and buf_8       137    1,448     15.5            --        +0.005   +0.028   1.39
 tree, buf_8 root
-E: B, no tree behind gates of at       1,307     14.6            -0.008     +0.034     1.37
+E: B, no tree behind gates of at       137    1,307     14.6            --        -0.008   +0.034   1.37
 most 8 sinks
-F: E, trunk buffered every 200 um      1,183     13.6            +0.266     +0.040     0.99
-J: F, every gate copied to groups      541       12.1            -0.076     +0.014     1.03
+F: E, trunk buffered every 200 um      137    1,183     13.6            --        +0.266   +0.040   0.99
+J: F, every gate copied to groups      423    541       12.1            --        -0.076   +0.014   1.03
 of at most 8
-L: J, trunk buffered every 100 um      571       12.4            +0.088     +0.012     0.64
-chosen: L, enables of the copies       571       12.4            +0.055     +0.012     0.64
-repaired before the tree
-=====================================  ========  ==============  =========  =========  ==========
+L: J, trunk buffered every 100 um      423    571       12.4            591       +0.088   +0.012   0.64
+M: L, groups of at most 6 in a 50 um   1,208  880       18.8            304       +0.061   +0.043   1.08
+box, slew step
+N: as M in a 100 um box                766    842       15.4            235       +0.246   +0.023   0.69
+P: groups of at most 8 in a 200 um     476    985       14.4            304       +0.269   +0.023   0.66
+box, slew step
+Q: L with the slew step at 0.20 ns     423    944       13.7            290       +0.219   +0.018   0.65
+S: Q with the step after the macro     423    959       13.8            155       +0.219   +0.007   0.78
+clocks have climbed
+chosen: S at 0.18 ns                   423    980       13.9            142       +0.179   +0.007   0.82
+=====================================  =====  ========  ==============  ========  =======  =======  ==========
 
-A variant of J with ``sg13g2_buf_2`` in the trunk started its setup repair at -1.87 ns and was stopped.
+A variant of J with ``sg13g2_buf_2`` in the trunk started its setup repair at -1.87 ns and was stopped. Variants up to L have no slew figure, since we did not yet read the clock-pin slew then.
 
 - Buffer sizes (A, B) took the estimate from 26.2 to 15.5 mW. ``sg13g2_buf_2`` leaves gave more power than ``sg13g2_buf_4`` ones in A, because A kept ``sg13g2_buf_16`` roots for every gated tree.
 - Gates without trees (E) and gate copies (J) took it to 12.1 mW and halved the buffer count. The 90 gates with more than eight sinks received 286 copies, 423 gates in all, and the builder now gets five clock nets instead of 144.
 - The trunk spacing moved the estimate by 0.3 mW, so we kept 100 um for its setup margin.
-- The estimate treats the sequential power as unchanged (24.4 mW against 23.9 mW for B), since no register gained or lost a gate. It is slightly higher with the copies, because each gate now drives its eight clock pins with a slower edge than a ``sg13g2_buf_4`` leaf.
+- The review of L found that a gate (``sg13g2_slgcp_1``, of drive 1) cannot drive eight registers spread by location within the slew limit: 2,598 clock pins read over 150 ps at the typical corner, up to 591 ps (review item C1). The flow had not seen this, because the Liberty limits on clock pins lie far above 150 ps. Tighter groups (M, N, P) put so many gate clock pins on the register tree that it grew by 300 to 600 buffers. A buffer among the sinks of each gate that is over the limit (Q) cost 1.3 mW, and most of it runs at the enable's duty. Run after the macro clocks climb the tree (S) and with 0.18 ns at the slow corner for margin, the step left the worst clock pin at 142 ps, with 380 of the 423 gates given a ``sg13g2_buf_4``.
+- The estimate's sequential power stays near 24.5 mW in every variant, since no register gained or lost a gate.
 
 The chosen tree's estimate at the typical corner::
 
-    Sequential             2.29e-02   1.46e-03   3.36e-06   2.44e-02  34.9%
-    Combinational          2.83e-03   5.75e-03   4.44e-06   8.58e-03  12.3%
-    Clock                  5.43e-03   6.98e-03   4.52e-07   1.24e-02  17.8%
-    Macro                  2.09e-03   0.00e+00   5.94e-07   2.09e-03   3.0%
-    Pad                    2.69e-03   1.97e-02   3.04e-08   2.24e-02  32.0%
-    Total                  3.60e-02   3.39e-02   8.88e-06   6.99e-02 100.0%
+    Sequential             2.30e-02   1.47e-03   3.36e-06   2.45e-02  34.4%
+    Combinational          2.79e-03   5.66e-03   4.43e-06   8.46e-03  11.9%
+    Clock                  6.68e-03   7.21e-03   6.00e-07   1.39e-02  19.5%
+    Macro                  2.09e-03   0.00e+00   5.94e-07   2.09e-03   2.9%
+    Pad                    2.69e-03   1.97e-02   3.04e-08   2.24e-02  31.4%
+    Total                  3.73e-02   3.40e-02   9.02e-06   7.13e-02 100.0%
 
-    sg13g2_buf_8           224    4.232
-    sg13g2_buf_4           347    4.711
-    sg13g2_slgcp_1         423    3.469
+    sg13g2_buf_8           229    4.305
+    sg13g2_buf_4           743    7.553
+    sg13g2_buf_16            8    0.286
+    sg13g2_slgcp_1         423    1.734
+
+So the estimate put the core at 48.9 mW, against 49.0 mW allowed. On release 1.4 the same estimate read 1.8% above sign-off.
 
 No RTL was changed for power, so no register changes its value in any cycle and no comparison of two RTLs was needed. The gate copies keep each register's enable, test enable and clock, and sign-off's equivalence of netlist and RTL covers them.
 
-The tree builder warns once for each register behind a copied gate (CTS-0179, no path found), because it balances the register tree against the gates' clock pins and not against the registers behind them. Those registers are clocked one gate delay after their ungated neighbours, about as late as one leaf buffer would have made them.
+The tree builder warns once for each register behind a gate (CTS-0179, no path found), because it balances the register tree against the gates' clock pins and not against the registers behind them. Those registers are clocked one gate delay, and for most of them one buffer delay, after their ungated neighbours. The hold repair after the tree covers that.
 
 Macro pin diodes
 ----------------
