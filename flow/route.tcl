@@ -116,7 +116,18 @@ estimate_parasitics -global_routing
 report_summary "global route"
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 reroute_moved
+# The setup repair here strung 34 rebuffer cells on one path of release 2.0's first
+# run (-0.79 ns at the LMS accumulators), so runs of them are removed, as after the
+# tree, and the paths are sized again without buffering.
+source flow/repair.tcl
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $groute_setup_margin
+set runs [rebuffer_runs]
+puts "rebuffer cells in runs: [llength $runs]"
+if {[llength $runs] > 0} {
+  remove_buffers {*}$runs
+}
+reroute_moved
+repair_timing -setup -skip_pin_swap -skip_buffering -repair_tns 100 -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin 0.05
 reroute_moved
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
