@@ -39,9 +39,12 @@ proc electrical_violations {} {
   }
   return $pins
 }
+# Hold is judged at both corners: in release 2.0's first run one scan link held +0.000 ns
+# at the fast corner and -0.005 ns at the slow one at sign-off, and the round passed it.
 proc report_summary {label} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-  set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], \
+    [sta::worst_slack_scene [sta::find_scene slow] min]) * 1e9}]
   set electrical [llength [electrical_violations]]
   puts [format "%s: setup %.3f ns, hold %.3f ns, %d pins over slew or load" $label $setup $hold $electrical]
   return [list $setup $hold $electrical]
