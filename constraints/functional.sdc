@@ -62,17 +62,6 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
-# ADC AND OUTPUT CROSSINGS
-# out_clk is divided from core_clk, so it is as asynchronous to adc_clk as core_clk is.
-# No function passes between adc_clk and out_clk: the one path is the scan link from a
-# lockup latch on adc_clk into a scan data pin of an out_clk flop, which carries data
-# only in shift mode. There the test clock mux puts core_clk on the output registers,
-# the tester drives both clock pads at 25 MHz in phase, and the link keeps its setup and
-# hold checks. Here the paths are bounded below one core period and not held, as the
-# core crossings are.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks out_clk]
-set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks out_clk]
-
 # STATUS PINS
 # The host reads the SPI data, interrupt and burst pins without a clock of ours.
 set status_pins [get_ports {spi_miso irq burst}]

@@ -26,26 +26,10 @@ source flow/diodes.tcl
 set block [ord::get_db_block]
 puts "pin diodes moved back to their pins: [expr {[llength [reattach_pin_diodes]] / 2}]"
 
-# Pin diodes go in before the logic is placed, so some end up on nets that stay within
-# 50 um, which need none under the same rule as the load diodes. They are taken out.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match macro_pin_diode_* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  set points [lmap iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $diode_master} continue
-    lrange [$iterm getAvgXY] 1 2
-  }]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$span < 50.0} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "pin diodes on nets within 50 um, taken out: $removed"
+# Every pin diode stays, whatever its net's length at this point. Releases 1.0 to 1.4 took
+# out those on nets within 50 um here, for utilization, but in release 2.0's routed run
+# one such net grew to 52.9 um in the later repairs and left four macro inputs
+# without a diode. The routed design then stood at 49.19%.
 
 # CELLS LEFT WITHOUT A LOAD
 # Runs ahead of the load diodes and the repairs, so that they judge the nets as they stay.
