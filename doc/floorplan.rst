@@ -81,7 +81,7 @@ The rows next to the pins in the stack channels fill to 81 to 94% after the cloc
 
 We keep the third. In the first placement with it (third routed run), the 528 input diodes stood 15.7 um (median) from their pin centres, 21.3 um at worst and none beyond 30 um, of which 10 um is the macro halo. Setup after the tree was +0.021 ns, against -0.147 ns with the diodes added late.
 
-Each ``A_DOUT`` pin drives only its wrapper's read register, and a macro output may carry 64 fF at most. Left to the placer, four read registers of the west stack stood far from their pins in the third routed run (up to 107 fF). Fixing the registers themselves beside the pins took the rows there, left setup -0.49 ns after the tree and overflowed the west channel's mouth on the global routes, so a ``sg13g2_buf_1`` is fixed beside each of the 192 ``A_DOUT`` pins instead (median 15.6 um in the closure run) and drives the register wherever it stands. The pin diodes follow the buffers into the next free sites, and those whose nets stay within 50 um after placement are taken out on the global routes (186 in the closure run).
+Each ``A_DOUT`` pin drives only its wrapper's read register, and a macro output may carry 64 fF at most. Left to the placer, four read registers of the west stack stood far from their pins in the third routed run (up to 107 fF). Fixing the registers themselves beside the pins took the rows there, left setup -0.49 ns after the tree and overflowed the west channel's mouth on the global routes, so a ``sg13g2_buf_1`` is fixed beside each of the 192 ``A_DOUT`` pins instead (median 15.6 um in the closure run) and drives the register wherever it stands. The pin diodes follow the buffers into the next free sites. Up to release 1.4, those whose nets stayed within 50 um after placement were taken out on the global routes (186 in the closure run). Release 2.0 keeps them all, because in its routed run one such net grew to 52.9 um in later repairs and left four macro inputs without a diode.
 
 Placement's repair splits every macro net that has more loads than the library's fanout limit of eight, such as the eight whose one driver reaches up to 33 pins of a macro (a wrapper's data and BIST data), and clusters the loads by location. The pin diodes stand in the rows below their pins, so many branches hold only diodes and no macro pin. On the placed database of release 1.0's commit, 237 of the 528 pin diodes shared no net with a macro pin. Where such a branch stays within 50 um, the rule above takes its diodes out and leaves its buffer driving nothing, and release 1.0 kept ten such buffers. We take these cells out at the same step. After the short-net rule, every standard cell whose outputs reach no port and no pin but a diode's is removed with its diodes, and the pass repeats until none is left, because a removed buffer can leave its own driver without a load. This runs ahead of the load diodes and the repairs on the global routes. On the clock-tree database of release 1.0's commit it removed 22 buffers and the diodes they drove.
 
