@@ -340,6 +340,8 @@ On the gating the reader found no fault:
 - Four enables were read back to the RTL (the burst detector's sample rings, the LMS accumulators, one ADC FIFO entry and the add-compare-select's best state). Each opens the gate exactly in the cycles in which the register loads, so a closed gate means that the register holds, and no gating can change a register's value in func, shift or capture.
 - The enables' setup and hold to their gates were +0.628 ns at the slow corner and +0.072 ns at the fast corner on placement parasitics.
 
+A second reader with no part in the changes checked the clock tree of the release 2.0 run's routed database against sign-off's clock figures of the same run. They timed every clock sink in OpenSTA with sign-off's extraction, one corner a session, and matched sign-off's arrival and slew at all 4,871 sinks and every corner to within 0.1 ps. They traced the structure of every clock net (1,414 nets, none without a driver, at most eight loads on any clock driver, no gate behind another gate, every test enable from the ``scan_en`` pad through buffers alone) and classed sign-off's hold endpoints by whether their registers sit behind a gate. Their findings are C3 to C9. They did not read the insertion delay and slew in the test modes, the port skew half of sign-off's ``clocks`` check, release 1.4's tree or the clock network's power.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -353,9 +355,44 @@ On the gating the reader found no fault:
      - Each copied gate, ``sg13g2_slgcp_1`` of drive 1 and the kit's only gate with a test enable, drove its eight registers directly, however far apart they stood. At the typical corner 2,598 clock pins read over sign-off's 150 ps (591 ps at ``u_survivor_memory`` ``trace_state[1]``, behind a gate whose seven sinks span 687 um). Even eight sinks within 50 um read 149 to 163 ps. The flow could not see it, because the Liberty limits on clock pins lie far above 150 ps and the constraints set none.
      - serious
      - The flow now holds every clock pin to 0.18 ns at the slow corner after the tree has settled. A gate over it gets a ``sg13g2_buf_4`` among its sinks, a leaf buffer is upsized, and the sinks of a ``sg13g2_buf_16`` still over it are split behind buffers of their own. Splitting the copies by a 50 um box instead gave 1,208 gates and cost 5 mW more in the estimate.
-     - sign-off ``clocks`` (slew at the typical corner), release 2.0 run
+     - sign-off ``clocks`` (slew at the typical corner), release 2.0 run: worst clock pin 113.2 ps, C1's pin 41.5 ps
    * - C2
      - One ``out_clk`` leaf, a ``sg13g2_buf_8`` driving the output reset synchronizer and five output data registers over 636 um, read 185 ps at the typical corner on the global routes. Release 1.4's ``sg13g2_buf_16`` met the limit over the same span.
      - moderate
      - The same step upsizes the leaf and, where that is not enough, splits its sinks by location behind buffers of their own.
-     - sign-off ``clocks``, release 2.0 run
+     - sign-off ``clocks``, release 2.0 run: ``clkbuf_1_1_1_u_core.out_clock`` (``sg13g2_buf_8``) 73.5 ps at the typical corner
+   * - C3
+     - The project's clock report (``scripts/clock_tree.tcl``) added the source latency of ``out_clk`` to arrivals that already held it, and gave 6.55 to 6.78 ns at the slow corner against sign-off's 3.30 to 3.51 ns.
+     - moderate
+     - The report no longer adds it and gives the source latency in a column of its own. ``make power-reports`` was run again on the release 2.0 database with the fixed script.
+     - ``build/power_reports/clock`` of the release 2.0 run, against sign-off's ``clock_arrival_out_clk`` figures
+   * - C4
+     - The project's report and sign-off measure insertion delay differently. The report takes the late arrival of the rising edge over flops, latches and macro clock pins, and sign-off the mean of early and late arrival of the active edge over flops and latches, so the report reads 0.09 to 0.19 ns higher at the slow corner. The lockup latches open on the falling edge, about 0.66 ns later, nearly all of it in the clock pad.
+     - minor
+     - The report's text now states its measure and that sign-off's figures read lower. The run record quotes sign-off's figures beside the report's.
+     - run record of release 2.0
+   * - C5
+     - Three gates that were not copied (``_81120_``, ``_81188_``, ``_81123_``) keep their placed location, 190 to 270 um from a slew buffer that the slew step upsized to ``sg13g2_buf_8``. Their outputs read 215 to 302 ps at the typical corner and up to 511 ps at the slow corner. The registers behind them read under 90 ps, so sign-off, which judges register, latch and macro clock pins, passes. ``_81120_`` clocks ``u_mbist_controller.bist_enable``, the latest ``core_clk`` registers.
+     - moderate
+     - Not fixed in release 2.0. The fix is to move every gate to the centre of its sinks, not only the split ones, to place a slew buffer beside its gate, and to read the buffer inputs of gated nets in the slew step. It changes the tree and needs a new routed run.
+     - open, listed in the README
+   * - C6
+     - The ``core_clk`` and ``adc_clk`` pads drive 0.8 to 1.25 mm of wire to their root buffers, 220 to 284 ps at the typical corner.
+     - minor
+     - None. The wire is common to every sink of its clock, so clock path pessimism removal takes it out of setup and hold, and sign-off does not judge it.
+     - --
+   * - C7
+     - The divider flop's output, the source of ``out_clk``, also drives six data pins: its own toggle, the output stage's phase enable (two gate enables and a NOR gate), and a scan input through a hold buffer that the hold repair added.
+     - minor
+     - None in the logic. Every one of those paths is timed as ``core_clk`` data, with the gate enables' hold at +0.057 ns at the fast corner.
+     - sign-off ``slack``, release 2.0 run
+   * - C8
+     - Hold between gated and ungated registers is positive and thin at the fast corner: +0.054 ns from ungated to gated (``u_sample_ram1`` ``A_BIST_DIN[31]``), +0.047 ns from gated to ungated (a scan link), and 42 such endpoints under 0.1 ns, the same in all five modes. The gate delay does not set them. The macro's gate climbed the tree, and the ungated register tree is 14 to 15 buffers deep.
+     - minor
+     - None. Every path meets the 0.05 ns hold uncertainty with margin, and the worst hold of the chip (+0.034 ns) lies between two gated registers.
+     - sign-off ``slack``, release 2.0 run
+   * - C9
+     - The floorplan notes and the run record quoted the development tree: 380 gates with a buffer, ``sg13g2_buf_4`` leaves within 50 um, 142 ps at worst.
+     - minor
+     - Both now give the release 2.0 run's figures: 392 gates with a buffer (385 ``sg13g2_buf_4``, 6 ``sg13g2_buf_8``, one ``sg13g2_buf_16``), leaves up to ``sg13g2_buf_16`` across up to 1.38 mm, 113.2 ps.
+     - floorplan notes, Clock tree

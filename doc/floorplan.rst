@@ -104,9 +104,10 @@ Release 1.4's tree was built of ``sg13g2_buf_16`` alone, 1,460 buffers in up to 
 
 - Every clock gate with more than eight registers is copied, one copy for each group of at most eight registers, split by location. Each copy takes the gate's enable, test enable and clock. 90 of the 137 gates were split into 423 gates in all.
 - The tree builder gets only the ungated clock nets. The gates are sinks of the register tree, so no gated net has a tree of its own.
-- Leaves are ``sg13g2_buf_4``, which drives eight clock pins within 50 um. The trunk and the root are ``sg13g2_buf_8``, buffered every 100 um.
+- The builder's leaves are ``sg13g2_buf_4``, each for at most eight clock pins within 50 um. The trunk and the root are ``sg13g2_buf_8``, buffered every 100 um.
 - The macros' clock gates climb the tree until each macro's clock leads its read registers, as before.
-- Every clock pin is then held to 0.18 ns at the slow corner, which keeps it below sign-off's 150 ps at the typical corner. The gate is the kit's only one with a test enable and has drive 1, so a gate whose registers stand apart gets a ``sg13g2_buf_4`` among them (380 of the 423), and a leaf over the limit is upsized or split.
+- Every clock pin is then held to 0.18 ns at the slow corner, which keeps it below sign-off's 150 ps at the typical corner. The gate is the kit's only one with a test enable and has drive 1, so a gate whose registers stand apart gets a ``sg13g2_buf_4`` among them, and a leaf or such a buffer over the limit is upsized or split. In the release 2.0 run 392 of the 423 gates drive a buffer (385 ``sg13g2_buf_4``, 6 ``sg13g2_buf_8`` and one ``sg13g2_buf_16``), some leaves ended as ``sg13g2_buf_16`` with sinks up to 1.38 mm apart, and the worst clock pin read 113.2 ps at the typical corner in sign-off.
+- The step reads only the clock pins of registers, latches and macros. Three gates that were not copied keep their placed location, up to 270 um from a buffer that the step upsized, and their outputs read up to 302 ps at the typical corner, where sign-off does not judge them (review item C5).
 
 Registers behind a gate are clocked one gate delay, and most of them one buffer delay, after their ungated neighbours. The tree builder does not balance that delay, and the hold repair after the tree covers it. The figures of each tree are in the release 2.0 run record.
 

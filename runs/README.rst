@@ -47,8 +47,13 @@ release 1.3, sign-off      sign-off     +0.078        0.000        +0.036      0
 release 1.4, ECO 2         routed       +0.030        0.000        +0.033      --        0          --          `eco2_release_1_4.rst`
 release 1.4, sign-off      sign-off     +0.030        0.000        +0.033      0         0          728,841     `eco2_release_1_4.rst`
 release 1.4, --release     sign-off     +0.030        0.000        +0.033      0         0          728,841     `eco2_release_1_4.rst`
+release 2.0, tree          clock tree   +0.179        0.000        +0.007      --        --         673,703     `power_release_2_0.rst`
+release 2.0, groute        groute       -0.147        -2.392       +0.042      0         --         --          `power_release_2_0.rst`
+release 2.0, ECO rounds    routed       +0.107        0.000        +0.034      --        0          --          `power_release_2_0.rst`
+release 2.0, sign-off      sign-off     +0.107        0.000        +0.034      0         0          678,366     `power_release_2_0.rst`
+release 2.0, --release     sign-off     +0.107        0.000        +0.034      0         0          678,366     `power_release_2_0.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
 
 The closure run's sign-off row gave -0.170 ns in the hold column until release 1.1, which is that run's one miss at the slow corner, not the fast-corner figure the header names. Its record gives no fast-corner hold figure from sign-off, so the cell now points here.
 
-``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against.
+``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against. Its ``yambol_rx`` rows are the release 2.0 run's. The ``yambol_rx_eco1`` and ``yambol_rx_eco2`` rows are release 1.4's, whose configurations live at commit 2f5c304.

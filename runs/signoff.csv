@@ -3,19 +3,19 @@ yambol_rx,bench_cycles,176071
 yambol_rx,bench_retrain_end_ns,388607
 yambol_rx,bench_retrain_start_ns,373651
 yambol_rx,bench_slots_per_kcycle,1000
-yambol_rx,cell_area_um2,727600
+yambol_rx,cell_area_um2,678366
 yambol_rx,core_area_um2,2.00777e+06
 yambol_rx,die_area_um2,5.05425e+06
-yambol_rx,excepted_endpoints,1327
-yambol_rx,exceptions,33
-yambol_rx,hold_slack_ns,0.036353
+yambol_rx,excepted_endpoints,1303
+yambol_rx,exceptions,31
+yambol_rx,hold_slack_ns,0.033791
 yambol_rx,max_delays_ns,7
 yambol_rx,period_ns,7.142
-yambol_rx,power_mw,79.9426
-yambol_rx,setup_slack_ns,0.075634
-yambol_rx,synth_cells,45674
-yambol_rx,timed_endpoints,66095
-yambol_rx,wire_length_um,2.16178e+06
+yambol_rx,power_mw,66.7407
+yambol_rx,setup_slack_ns,0.107295
+yambol_rx,synth_cells,45715
+yambol_rx,timed_endpoints,67525
+yambol_rx,wire_length_um,2.09205e+06
 yambol_rx_eco1,bench_cycles,176071
 yambol_rx_eco1,bench_retrain_end_ns,388607
 yambol_rx_eco1,bench_retrain_start_ns,373651

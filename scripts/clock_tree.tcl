@@ -230,9 +230,9 @@ foreach name $clock_names {
 
 # ONE CORNER
 # Insertion delay is the late arrival of the active edge at each sink, less the time of
-# the source edge that makes it, with the derates of the constraints. The arrival at a
-# sink of a generated clock leaves out its source latency, so the late rising source
-# latency that report_clock_latency gives is added to it.
+# the source edge that makes it, with the derates of the constraints. The propagated
+# arrival of a generated clock already holds its source latency through the divider,
+# so the source latency of report_clock_latency is only reported beside it.
 if {$session_corner ne ""} {
   if {![dict exists $spef_files $session_corner]} {
     error "no CLOCK_SPEF_$session_corner for the $session_corner corner"
@@ -274,7 +274,7 @@ if {$session_corner ne ""} {
         continue
       }
       set edge_time [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]
-      lappend latencies [expr {([$path arrival] - $edge_time) * 1e9 + [dict get $source_latency $name]}]
+      lappend latencies [expr {([$path arrival] - $edge_time) * 1e9}]
     }
     if {[llength $latencies] == 0} {
       puts "LATENCY $name 0 - - - $untimed [dict get $source_latency $name]"
@@ -645,9 +645,11 @@ foreach name $clock_names {
   }
 }
 if {[llength $rows] > 0} {
-  puts $document "Insertion delay is the late arrival at each sink from the clock's source port, with the\
-    derates of the constraints, and out_clk includes its source latency through the divider. Skew is the spread\
-    of those arrivals. The pair skew is the worst setup pair of report_clock_skew with CRPR and without\
+  puts $document "Insertion delay is the late arrival of the rising edge at each sink from the clock's source\
+    port, with the derates of the constraints, over the flops, latches and macro clock pins. Sign-off's clock\
+    figures take the mean of the early and late arrival of each sink's active edge over flops and latches\
+    alone, so these read higher. The out_clk arrivals hold its source latency through the divider, and the\
+    source column gives that part. Skew is the spread of those arrivals. The pair skew is the worst setup pair of report_clock_skew with CRPR and without\
     uncertainty, and its pins include clock gate inputs.\n"
   rst_table $document {clock corner sinks "source (ns)" "min (ns)" "mean (ns)" "max (ns)" "skew (ns)" "pair skew (ns)"} $rows
 }

@@ -2,83 +2,77 @@
 
 Yambol-RX is a 16-PPM burst receiver for an underwater optical modem, built as a full chip in IHP SG13G2 with a ring of 60 pads. It takes two 8-bit samples per slot from the ADC of an APD front end, finds each burst by its preamble, trains a fractionally spaced LMS equalizer on that preamble, detects the slots with a 16-state trellis that knows the one-pulse-per-symbol rule, checks each frame's CRC-32 and sends good frames to the host on an 8-bit bus with a forwarded 70 MHz clock. An SPI slave carries configuration and status, and an IEEE 1149.1 TAP starts a March C- memory BIST over the eight SRAM macros.
 
-![routed layout](runs/eco2_release_1_4.png)
+![routed layout](runs/power_release_2_0.png)
 
-The routed layout, drawn from the release 1.4 run's database of the second ECO.
+The routed layout of release 2.0, drawn from the release 2.0 run's database.
 
-Release 1.4 (commit 2f5c304) is the current release and is **signed off**. Release 2.0, a lower-power respin of the same chip from its RTL, is being built at the head and is not signed off yet. Its RTL already carries release 1.2's MBIST start change, and its flow puts every macro pin diode back on its pin's own net after each repair, so the two ECOs of releases 1.2 and 1.4 are no longer needed at the head.
+Release 2.0 is the current release and is **signed off**. It is release 1.4's chip built again from its RTL at lower power: same function, pinout, pad ring, outline, macros, clocks, modes and targets, with the two ECOs folded in at their causes. Release 1.2's MBIST start change is part of `rtl/`, and the flow keeps every macro pin diode on its own pin's net after each repair, so no ECO is needed. The clock tree is built for power: clock gates are copied down to groups of at most eight registers, so no gated net needs a tree of its own, the tree uses `sg13g2_buf_4` leaves and a `sg13g2_buf_8` trunk in place of `sg13g2_buf_16` throughout, and every clock pin is held below sign-off's slew limit by a step of the flow's own. In the retrain window of the `workload` run the core draws 44.38 mW against release 1.4's 57.60 mW, and the whole chip 66.74 mW against 79.97 mW. The run record is `runs/power_release_2_0.rst`.
 
-Each earlier release rebuilds from its own commit with `make signoff`: release 1.0 from 84eb45a, 1.1 from dba4877, 1.2 from 4fdf7a6, 1.3 from 27c3903 and 1.4 from 2f5c304. The locked testbench is now release 1.2's bench, so such a rebuild reads `lock` failing on `tb/yambol_rx_tb.sv`, and releases 1.0 and 1.1 also read `bench` failing on their MBIST start.
+`make signoff` on commit b614d68, whose message begins "Release 2.0", ran in a clean clone with an empty build folder, built the chip to GDS and ended SIGNOFF PASS for `signoff/yambol_rx.toml`, with the `power_mw` goal of 71.4 mW met and every own check passing, the diode count (0 pins), `make atpg` and `make atpg-sim` among them. `signoff run signoff/yambol_rx.toml --release` passed on the same database. The flow of that clone was built on commit cbb47ad, whose flow inputs are those of b614d68, and `make signoff` took every stage from it by content.
 
-Release 1.4 is the current release and is **signed off**: release 1.2's chip with a second, physical ECO that gives every driven macro input on a net over 50 um a diode on its own net within 30 um, as the floorplan notes (Macro antenna diodes) require. On release 1.2, 258 of the 528 driven macro inputs broke that rule, because placement's repair splits the long macro nets so that the diodes placed before it and their pins fall into different branches. The ECO (`eco/diodes.tcl`, on release 1.2's routed database) moved 95 diodes that stood within reach onto the pins' nets, placed 80 new diodes in the nearest free sites, shifted 100 cells along their rows by at most 1.44 um to open sites where none was free, and rerouted the changed nets. It changes no RTL, constraint, logic or target. `make signoff` on commit 2f5c304, whose message begins "Release 1.4" (`runs/eco2_release_1_4.rst`), rebuilt releases 1.1 and 1.2 byte for byte in a clean clone with an empty build folder, built the second ECO, and ended SIGNOFF PASS for `signoff/yambol_rx.toml`, `signoff/yambol_rx_eco1.toml` and `signoff/yambol_rx_eco2.toml`, with every own check passing, the diode count (0 pins) and `make atpg-sim` among them. `signoff run signoff/yambol_rx_eco2.toml --release` passed on the second ECO's database. The stuck-at patterns and the hand-off views now come from that database.
-
-Release 1.3 added the stuck-at pattern set for production test, from the project's own generator in `atpg/`, which reads the final netlist and the kit's Liberty, and `make atpg-sim` proves the patterns on that netlist in Icarus (`runs/atpg_release_1_3.rst`).
-
-Release 1.2 is signed off as well. It is a functional ECO on release 1.1's routed database that fixes review item M4: an MBIST start now also waits while a frame is in its CRC field or being closed, so no frame that FRAMES_GOOD counts is lost to the run. `make signoff` on commit 4fdf7a6, whose message begins "Release 1.2" (`runs/eco1_release_1_2.rst`), rebuilt release 1.1 byte for byte in a clean clone with an empty build folder, built the ECO on it, and ended SIGNOFF PASS for both `signoff/yambol_rx.toml` and `signoff/yambol_rx_eco1.toml`, `frozen` included, with every own check passing on both databases. `signoff run signoff/yambol_rx_eco1.toml --release` on the ECO database passed too. The RTL, bench and scripts of release 1.1 stay as they are; the ECO's RTL and bench changes are the patches in `eco/`, which make applies to a copy, and its layout changes are the script `eco/eco.tcl`. The ECO copied 100 cells of the three changed registers' cones into the database, added one fanout buffer and 15 antenna diodes, removed 10 gates left without a load, and rerouted 237 nets, with every other cell in place.
-
-Release 1.1 is signed off as well: `make signoff` on commit dba4877, whose message begins "Release 1.1" (`runs/route_release_1_1.rst`), rebuilt the chip in a clean clone with an empty build folder and ended SIGNOFF PASS, with every own check passing, in the func, shift, capture, mbist and tap modes at the slow, typical and fast corners. `signoff run signoff/yambol_rx.toml --release` on the same database also ended SIGNOFF PASS (30 checks passed, `release: true`).
-
-Release 1.1 changes only the flow against release 1.0. The global-route stage takes out every cell left without a load once the pin diodes leave the short nets, so the ten buffers that drove nothing in release 1.0 are gone (22 cells in all), and `make layout-check` fails on any instance with an output that drives no load. The RTL, the constraints and the targets are unchanged. Release 1.0 (`runs/route_final.rst`) stays buildable from its own commit: `make signoff` on a checkout of 84eb45a rebuilds it.
-
-The RTL is frozen since commit dedc69a, with one change since then that has its reason in a sign-off report: the MBIST interface at each macro (commit c0f8944, reviewed in `doc/design_review.rst`).
+Each earlier release rebuilds from its own commit with `make signoff`: release 1.0 from 84eb45a, 1.1 from dba4877, 1.2 from 4fdf7a6, 1.3 from 27c3903 and 1.4 from 2f5c304. The locked testbench is now release 1.2's bench, so such a rebuild reads `lock` failing on `tb/yambol_rx_tb.sv`, and releases 1.0 and 1.1 also read `bench` failing on their MBIST start. Release 1.4 added a diode beside every long macro input net by a physical ECO (`runs/eco2_release_1_4.rst`), release 1.3 the stuck-at patterns (`runs/atpg_release_1_3.rst`), release 1.2 the MBIST start wait as a functional ECO (`runs/eco1_release_1_2.rst`), and release 1.1 took out the cells left without a load (`runs/route_release_1_1.rst`).
 
 ## Targets and results
 
-Figures from the second ECO's sign-off run and own checks in `make signoff` on commit 2f5c304 (`runs/eco2_release_1_4.rst`) unless another run is named. Release 1.2's figures are in `runs/eco1_release_1_2.rst` and release 1.1's in `runs/route_release_1_1.rst`.
+Figures from the sign-off run and own checks in `make signoff` on commit b614d68 (`runs/power_release_2_0.rst`) unless another run is named, with release 1.4's (commit 2f5c304) beside them.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.030 ns over all modes and corners (+0.078 ns in release 1.2) | `runs/eco2_release_1_4.rst` |
-| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.033 ns at the fast corner, +0.126 ns at the slow corner | `runs/eco2_release_1_4.rst` |
-| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | `runs/eco2_release_1_4.rst` |
-| slew and load | Liberty limits | met, 0 pins over | `runs/eco2_release_1_4.rst` |
-| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | `runs/eco2_release_1_4.rst` |
-| throughput | 1000 slots per 1000 backlogged cycles | 1000 | bench `workload` |
-| bench on RTL, and on the synthesized and final netlists | every run passes | 12 of 12 on the patched RTL, 24 of 24 on the patched synthesized and the second ECO's final netlist (MBIST on all eight macros, and the start swept over a frame end) | sign-off `bench`, `gatesim` |
-| MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | `make mbist-fail` |
-| coverage, lines and branches | 90% | 99.0% and 98.0% | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 19 of 20 | sign-off `mutants` |
-| size, logic cells | about 32,000 | 35,690 with EQ_TAPS = 12, 12% over the estimate | sign-off `size` |
-| die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | sign-off `goals` |
-| utilization on the routed design | at most 52% | 51.76% | `runs/eco2_release_1_4.rst` |
-| hold buffers | under 8% of cell area | 1.58% | `runs/eco2_release_1_4.rst` |
-| cells without a load | none | 0 (10 on release 1.0's database) | `runs/eco2_release_1_4.rst` |
-| macro inputs on nets over 50 um with a diode of their own net within 30 um | every one (floorplan notes, Macro antenna diodes) | 403 of 403, worst 29.5 um (258 failing on release 1.2) | `runs/eco2_release_1_4.rst` |
-| second ECO: cells added, removed, nets rerouted | at most 0, 0, 744, set from the diode count | 0, 0, 437 (diodes are not counted), 77 shifted cells excepted by name, none resized | sign-off `frozen`, `goals` |
-| first ECO (release 1.2): cells added, removed, nets rerouted | at most 135, 22, 306, set from the cone | 101, 10, 237, and no cell moved or resized | `runs/eco1_release_1_2.rst` |
-| stuck-at test coverage of the scanned logic | at least 98% | 98.889%, 97.818% over the whole chip (fault coverage 97.973% and 96.763%), with 2,459 patterns in 59.4 ms at 25 MHz, the same file as release 1.3's | `runs/eco2_release_1_4.rst` |
-| stuck-at patterns on the final netlist | serial, parallel, fault injection | 0 mismatches in 19,882 vectors at the pads and in 2,459 patterns loaded directly, 200 of 200 DT faults detected, 20 of 20 UD faults without a mismatch, one flipped bit caught | `make atpg-sim` |
-| scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), shift simulation on the final netlist passes (728 cycles) | `runs/eco2_release_1_4.rst` |
-| four-state reset | no control output unknown | passes on the final netlist | `runs/eco2_release_1_4.rst` |
-| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.438% (1.80% at 1.25 times), VSS 1.307% (1.63%), at the retrain window's 79.97 mW | sign-off `ir`, `power` |
-| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | `runs/eco2_release_1_4.rst` |
-| DRC with density | clean | passed, 863 rules | `runs/eco2_release_1_4.rst` |
+| target | specification | release 2.0 | release 1.4 | run |
+|---|---|---|---|---|
+| core clock, slow corner, 5% OCV, extracted | 140 MHz (7.142 ns) | met, worst setup +0.107 ns over all modes and corners | +0.030 ns | sign-off `slack` |
+| hold, extracted, 50 ps uncertainty | met at every corner | met, worst +0.034 ns at the fast corner, +0.141 ns at the slow corner | +0.033 ns, +0.126 ns | sign-off `slack` |
+| power in the retrain window, typical corner | goal 71.4 mW, the core 15% below release 1.4 | 66.74 mW, of which the core 44.38 mW (clock network 12.87) and the pads 22.36 mW | 79.97 mW, core 57.60 mW (clock network 25.48) | sign-off `power`, `goals` |
+| power in the listening stretch after the last burst | none set | 46.70 mW, of which the core 37.96 mW (clock network 12.73) | 58.47 mW, core 49.72 mW (clock network 24.22) | `make listen-power` |
+| output bus against the forwarded clock | 6.0 ns setup, 1.0 ns hold | met at every corner | met | sign-off `slack`, `clocks` |
+| clock pin slew, typical corner | 150 ps | 113.2 ps | met | sign-off `clocks` |
+| slew and load | Liberty limits | met, 0 pins over | met | sign-off `electrical` |
+| flow against sign-off | within 2% of the period at the 20 worst setup and hold endpoints | 0.000 ns apart | 0.000 ns apart | `make timing-compare` |
+| throughput | 1000 slots per 1000 backlogged cycles | 1000 | 1000 | bench `workload` |
+| bench on RTL, and on the synthesized and final netlists | every run passes | 17 of 17 bench items on the RTL, 24 of 24 on the synthesized and final netlists (MBIST on all eight macros, and the start swept over a frame end) | 12 of 12, 24 of 24 | sign-off `bench`, `gatesim` |
+| release 1.1's MBIST start, as a fault | caught by the bench | caught by `mbist_traffic` | (an ECO) | sign-off `faults` |
+| MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | the same | `make mbist-fail` |
+| coverage, lines and branches | 90% | 99.0% and 98.0% | 99.0% and 98.0% | sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off `mutants` |
+| size, logic cells | about 32,000 | 35,690 with EQ_TAPS = 12, 12% over the estimate | 35,690 | sign-off `size` |
+| die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | the same | sign-off `goals` |
+| utilization on the routed design | at most 52% | 49.25% | 51.76% | `make layout-check` |
+| hold buffers | under 8% of cell area | 1.13% | 1.58% | `make layout-check` |
+| cells without a load | none | 0 | 0 | `make layout-check` |
+| macro inputs on nets over 50 um with a diode of their own net within 30 um | every one (floorplan notes, Macro antenna diodes) | every one, 0 failing, with no ECO | 0 failing, after the diode ECO | `make diode-check` |
+| stuck-at test coverage of the scanned logic | at least 98% | 98.612%, 97.541% over the whole chip, with 2,459 patterns in 59.4 ms at 25 MHz | 98.889%, 97.818% | `make atpg` |
+| stuck-at patterns on the final netlist | serial, parallel, fault injection | 0 mismatches in 19,882 vectors at the pads and in 2,459 patterns loaded directly, 200 of 200 DT faults detected, 20 of 20 UD faults without a mismatch, one flipped bit caught | the same | `make atpg-sim` |
+| scan, eight chains within 1% | balanced | 599 to 600 flops (0.17%), with lockup latches, shift simulation on the final netlist passes (728 cycles) | the same | `make scan-final`, `make layout-check` |
+| four-state reset | no control output unknown | passes on the final netlist | passes | `make reset-x-check` |
+| static IR drop, per rail | 2% at 1.25 times the window's power | VDD 1.102% (1.38% at 1.25 times), VSS 1.02% (1.28%), at 66.74 mW | VDD 1.438%, VSS 1.307%, at 79.97 mW | sign-off `ir`, `power` |
+| equivalence, structure, crossings, LVS, antennas, routing | clean | passed | passed | sign-off |
+| DRC with density | clean | passed, 0 violations | passed | sign-off `drc` |
 
 The static drop is linear in current, so 1.25 times the window's power gives 1.25 times the drop, and sign-off holds each rail to 1.6% at the window's own power. The sign-off grid model feeds each rail from one point beside a west pad, so these figures are an upper bound for a die bonded on all five pads of each rail.
 
-The mutants that survive are listed with their reasons in `tb/README.rst`. Every own check passed in the run, and each bad-input case failed as it should.
+The mutants that survive are listed with their reasons in `tb/README.rst`.
 
 ## What is open
 
-- `signoff/pending` is empty.
-- An MBIST start during traffic waits for the frame in its CRC field and then for the output, which the documents do not bound. A start still loses the frames ahead of their CRC field, as specified. M4 itself is fixed in release 1.2.
-- The stuck-at patterns leave 5,129 faults AU (3,107 at the macro pins, 1,982 in the `tck` domain, 40 seen only at masked outputs), which are not graded because MBIST and the TAP sequence have not been fault-simulated, and 1,125 ND and 53 AB faults undetected (`runs/atpg_release_1_3.rst`). Two pessimisms of the generator's model leave some testable faults undetected (`doc/design_review.rst`, Release 1.3 pattern generator, G5 and G6). At-speed test is out of scope.
+- The pending list is the locked `tb/pending`, whose one row `*` lets any item stand open with its reason. Sign-off and `--release` passed with nothing open in this run, so the items below are the project's own.
+- An MBIST start during traffic waits for the frame in its CRC field and then for the output, which the documents do not bound. A start still loses the frames ahead of their CRC field, as specified. M4 itself is fixed since release 1.2.
+- The stuck-at patterns of release 2.0 leave 5,130 faults AU (3,127 at the macro pins, 1,963 in the `tck` domain, 40 seen only at masked outputs), which are not graded because MBIST and the TAP sequence have not been fault-simulated, and 1,813 ND and 53 AB faults undetected. The ND faults are those that only shift can see, mostly on the clock gates' clock pins, the scan enables and the buffers between a gate and its registers, and they rose from 1,125 with the 286 gate copies and the slew step's buffers. Two pessimisms of the generator's model leave some testable faults undetected (`doc/design_review.rst`, Release 1.3 pattern generator, G5 and G6). At-speed test is out of scope.
+- The clock slew step holds the clock pins of registers, latches and macros, but not the gate outputs that drive a slew buffer. Three gates that were not copied stand 190 to 270 um from a buffer that the step upsized, and their outputs read up to 302 ps at the typical corner (review item C5). Sign-off does not judge those nets, and the fix, which moves every gate to its sinks, was not taken in this release.
+- The registers without a clock gate that hold their value (about 2.1 mW in release 1.4's retrain window) are left as they are, since the largest groups have no reset or sit on the macro read path (`runs/power_release_2_0.rst`).
 - The diode count judges the macro inputs only. The diodes beside gates that a macro output drives are not counted by a check of the project.
-- `make atpg-sim` takes about 23 minutes on eight Icarus processes, most of it in the 20 UD faults, which must run every pattern.
+- `make atpg-sim` takes about 20 minutes on eight Icarus processes, most of it in the 20 UD faults, which must run every pattern.
 
 ## Hand-off views
 
-On commit 2f5c304, `make eco2-handoff` built them for release 1.4 from the second ECO's database and its sign-off folder, with the pattern file beside them. At the head, `make handoff` builds the same views in `build/handoff/` from `build/flow/` and its sign-off folder.
+`make handoff` builds the views of release 2.0 in `build/handoff/` from `build/flow/` and its sign-off folder, with the pattern file beside them. Release 1.4's views come from `make eco2-handoff` on commit 2f5c304.
 
 | view | source |
 |---|---|
-| `yambol_rx.gds` | the filled GDS with seal ring, `build/eco2/flow/6_final.gds` |
+| `yambol_rx.gds` | the filled GDS with seal ring, `build/flow/6_final.gds` |
 | `yambol_rx.lef` | abstract written from the final database, a pin on every bond pad |
 | `yambol_rx_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | timing models, one OpenROAD session a corner |
 | `yambol_rx.v` | the final netlist without fill |
 | `yambol_rx_rc_max.spef`, `_rc_nom.spef`, `_rc_min.spef` | sign-off's extraction at maximum, nominal and minimum RC |
 | `yambol_rx_func.sdc` and the other four modes | each mode's constraints with their sourced files inlined |
-| `yambol_rx.stil` | the stuck-at patterns, `build/atpg/yambol_rx.stil`, in the views of release 1.4 only |
+| `yambol_rx.stil` | the stuck-at patterns, `build/atpg/yambol_rx.stil` |
 
 The tester hand-over is `doc/test.rst` and the chip team's integration notes are `doc/integration.rst`.
 
@@ -91,8 +85,8 @@ The tester hand-over is `doc/test.rst` and the chip team's integration notes are
 | `model/` | bit-accurate reference model in Python, and the generator of `tests/cases/` |
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks (floorplan, routed layout, macro input diodes, port clocks, scan shift, four-state reset, timing comparison) and the generators of the documents' tables |
-| `signoff/` | sign-off configurations of release 1.1 and of the two ECOs, their shared part, locked limits and the pending list |
+| `scripts/` | the project's own checks (floorplan, routed layout, macro input diodes, port clocks, scan shift, four-state reset, timing comparison), the clock tree and power reports, and the generators of the documents' tables |
+| `signoff/` | the sign-off configuration, its shared part, the locked limits, and the configuration of the listening stretch |
 | `atpg/` | the stuck-at pattern generator of release 1.3 and, in `atpg/sim/`, its proof on the final netlist |
 | `doc/` | specification, interface, floorplan, design review, test hand-over and integration notes |
 | `runs/` | run table, run records, layout pictures |
@@ -119,7 +113,10 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make timing-compare` | the flow's routed endpoints against sign-off's |
 | `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
 | `make integration-figures` | regenerate the power, IR drop, clock and board timing figures of `doc/integration.rst` from a sign-off folder |
-| `make handoff` | GDS, abstract, timing views, netlist, parasitics and constraints in `build/handoff/`, after `make signoff` |
+| `make handoff` | GDS, abstract, timing views, netlist, parasitics, constraints and stuck-at patterns in `build/handoff/`, after `make signoff` |
+| `make cts-power` | the flow's power estimate of the clock-tree database, `build/flow/5_cts_power.rpt`, with the activity of a sign-off activity file given as `POWER_ACTIVITY` |
+| `make listen-power` | sign-off's power in the listening stretch (`signoff/yambol_rx_listen.toml`, power alone) |
+| `make power-reports` | the clock tree report and the power by kind, unit and register in the retrain window and the listening stretch, in `build/power_reports/` |
 | `make diode-check`, `make diode-check-cases` | the macro input diode count on a database (`DIODE_DATABASE`, `build/flow/6_final.odb` by default), and its bad-input case |
 | `make atpg` | the stuck-at patterns of the chip built at the head, `build/atpg/yambol_rx.stil`, with the fault list and figures |
 | `make atpg-sim` | the patterns on the final netlist in Icarus: serial at the pads, parallel, fault injection, bad input |
