@@ -130,7 +130,7 @@ A variant of J with ``sg13g2_buf_2`` in the trunk started its setup repair at -1
 - Buffer sizes (A, B) took the estimate from 26.2 to 15.5 mW. ``sg13g2_buf_2`` leaves gave more power than ``sg13g2_buf_4`` ones in A, because A kept ``sg13g2_buf_16`` roots for every gated tree.
 - Gates without trees (E) and gate copies (J) took it to 12.1 mW and halved the buffer count. The 90 gates with more than eight sinks received 286 copies, 423 gates in all, and the builder now gets five clock nets instead of 144.
 - The trunk spacing moved the estimate by 0.3 mW, so we kept 100 um for its setup margin.
-- The review of L found that a gate (``sg13g2_slgcp_1``, of drive 1) cannot drive eight registers spread by location within the slew limit: 2,598 clock pins read over 150 ps at the typical corner, up to 591 ps (review item C1). The flow had not seen this, because the Liberty limits on clock pins lie far above 150 ps. Tighter groups (M, N, P) put so many gate clock pins on the register tree that it grew by 300 to 600 buffers. A buffer among the sinks of each gate that is over the limit (Q) cost 1.3 mW, and most of it runs at the enable's duty. Run after the macro clocks climb the tree (S) and with 0.18 ns at the slow corner for margin, the step left the worst clock pin at 142 ps, with 380 of the 423 gates given a ``sg13g2_buf_4``.
+- The review of L found that a gate (``sg13g2_slgcp_1``, of drive 1) cannot drive eight registers spread by location within the slew limit: 2,598 clock pins read over 150 ps at the typical corner, up to 591 ps (review item C1). The flow had not seen this, because the Liberty limits on clock pins lie far above 150 ps. Tighter groups (M, N, P) put so many gate clock pins on the register tree that it grew by 300 to 600 buffers. A buffer among the sinks of each gate that is over the limit (Q) cost 1.3 mW, and most of it runs at the enable's duty. Run after the macro clocks climb the tree (S) and with 0.18 ns at the slow corner for margin, the step left the worst clock pin at 142 ps on the placement's parasitics, with 380 of the 423 gates given a ``sg13g2_buf_4``. In the routed release 2.0 run, 392 gates drive a buffer and sign-off read 113.2 ps at worst.
 - The estimate's sequential power stays near 24.5 mW in every variant, since no register gained or lost a gate.
 
 The chosen tree's estimate at the typical corner::
@@ -170,7 +170,7 @@ The flow took 48 minutes from the clone on eight threads (four for the tree): 3 
       wire_length_um=2.0921e+06 power_mw=66.741 period_ns=7.142 setup_slack_ns=0.1073 hold_slack_ns=0.033791 ...
     SIGNOFF PASS yambol_rx: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-and ``make signoff`` ended with ``sign-off exit 0, own checks exit 0``. ``signoff run signoff/yambol_rx.toml --release`` then ran on the same database and passed (31 checks, its ``record`` check matching all 19 figures of ``runs/signoff.csv``) in 16 minutes.
+and ``make signoff`` ended with ``sign-off exit 0, own checks exit 0``. ``signoff run signoff/yambol_rx.toml --release`` then ran on the same database and passed (31 checks, its ``record`` check matching all 19 figures of ``runs/signoff.csv``) in 16 minutes. A dry run of ``.ci/run`` in a clean clone of the documents' commit (ffa0704), with an empty home folder, passed in 7 minutes 8 seconds.
 
 Slack through the flow, in ns, from the flow's own timing at the slow (setup) and fast (hold) corner:
 
