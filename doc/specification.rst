@@ -58,19 +58,19 @@ In each capture cycle the tester pulses exactly one of the two clock pads, ``cor
 Resets
 ------
 
-======================  ========================  ============================================================  =============
-reset                   domain                    effect                                                        minimum
-======================  ========================  ============================================================  =============
+======================  =========================  ============================================================  =============
+reset                   domain                     effect                                                        minimum
+======================  =========================  ============================================================  =============
 ``rst_n`` pad (low)     everything except the TAP  asynchronous assert, release synchronized to core_clk,         100 ns
-                                                  adc_clk and out_clk. Clears all registers, counters and the
-                                                  MBIST start toggle with its synchronizer and edge detector.
-``trst_n`` pad (low)    tck                       asynchronous, resets the TAP controller, instruction and       100 ns
-                                                  data registers. The MBIST start toggle keeps its value.
-soft reset (CTRL bit)   core datapath             synchronous, 64 core cycles from the write. See below.         64 cycles
-======================  ========================  ============================================================  =============
+                                                   adc_clk and out_clk. Clears all registers, counters and the
+                                                   MBIST start toggle with its synchronizer and edge detector.
+``trst_n`` pad (low)    tck                        asynchronous, resets the TAP controller, instruction and       100 ns
+                                                   data registers. The MBIST start toggle keeps its value.
+soft reset (CTRL bit)   core datapath              synchronous, 64 core cycles from the write. See below.         64 cycles
+======================  =========================  ============================================================  =============
 
 - ``rst_n`` needs 100 ns to cover the release synchronizers of the slowest clock it clears (two stages of out_clk, 28.6 ns, plus the adc_clk pair, 20 ns) with margin, and one TCK period is not needed because the TAP has its own reset. The SRAM contents survive every reset.
-- Soft reset resets the detector, sample buffer, equalizer, sequence detector, deframer, frame buffer control and output stage. It leaves the register file, counters, SPI slave, TAP, MBIST controller, the registers in the macro wrappers and the ADC FIFO pointers alone. Clearing only the FIFO read pointer would change several Gray bits at once (1110 to 0000), and the write side could sample a pointer that is neither full nor empty and later replay stale beats. Instead, while soft reset is active the ADC side stops writing and the read side drains the FIFO and discards what it reads.
+- Soft reset resets the detector, sample buffer, equalizer, sequence detector, deframer, frame buffer control and output stage. It leaves the register file, counters, SPI slave, TAP, MBIST controller, the registers in the macro wrappers and the ADC FIFO pointers alone. Soft reset keeps the working coefficients (COEF). Clearing only the FIFO read pointer would change several Gray bits at once (1110 to 0000), and the write side could sample a pointer that is neither full nor empty and later replay stale beats. Instead, while soft reset is active the ADC side stops writing and the read side drains the FIFO and discards what it reads.
 - The soft reset length is derived from the work it must cover: the stop request crosses into adc_clk through two stages (3 adc_clk cycles, 30 ns, 5 core cycles), the write pointer crosses back (3 core cycles), the FIFO of 8 entries drains (8 cycles), and the output stage sees the reset on its next out_clk edge (2 core cycles). That is 18 core cycles, and 64 leaves margin for the synchronizers' uncertainty.
 - Samples that arrive while a reset is active, and up to 4 adc_clk cycles after its release, are discarded. No port accepts a transfer while the logic behind it is in reset: ``out_valid`` is low during ``rst_n`` and soft reset, SPI transfers are ignored during ``rst_n``, and the TAP stays in Test-Logic-Reset during ``trst_n``.
 - The MBIST start toggle, its core-side synchronizer and its edge detector are reset by ``rst_n`` only. Resetting the toggle by ``trst_n`` would make an edge after an odd number of earlier starts and start an unrequested run, and resetting only the core-side copy would do the same in reverse.
@@ -111,7 +111,7 @@ The detector runs on the live samples as they leave the FIFO, ahead of the ring.
 
 - Correlator. 32 accumulators A[0..31], 14 bits unsigned, one per sample phase of a symbol. Sample s[i] updates A[i mod 32] to A - (A >> LEAK) + s[i]. LEAK is a register (default 3). The accumulators run always, also while a burst is being received.
 - Peak. In the search state, the first update that leaves A[p] at or above THRESHOLD starts a peak window of the next 32 samples, the crossing sample included. The phase p* is the index of the largest accumulator value written in that window (the earliest on a tie). The slot phase is p* >> 1 and the sample phase is p* & 1.
-- Delimiter. From the first slot t0 whose two samples both come after the peak window and with t0 mod 16 equal to the slot phase, the detector decodes each following symbol by hard decision. The value of the symbol starting at slot t is the k (0 to 15) that maximizes s[2(t+k) + sample phase], the smallest k on a tie. Each symbol is decided after its last slot. Symbols of value 0 are counted, and more than 32 of them end the attempt. The first symbol that is not 0 must be 0xF, and the next three must be 0x5, 0xA and 0x3. Any other value ends the attempt, and the detector returns to search.
+- Delimiter. From the first slot t0 whose two samples both come after the peak window and with t0 mod 16 equal to the slot phase, the detector decodes each following symbol by hard decision. The value of the symbol starting at slot t is the k (0 to 15) that maximizes s[2(t+k) + sample phase], the smallest k on a tie. Each symbol is decided after its last slot. Symbols of value 0 are counted, and more than 32 of them end the attempt. The first symbol that is not 0 must be 0xF, and the next three must be 0x5, 0xA and 0x3. Any other value ends the attempt, and the detector returns to search. After an attempt ends, the threshold is checked again from the next slot.
 - Confirmation. When the SFD matches, the detector confirms a candidate with mark M = (first SFD slot) - 512, the first slot of the preamble, and the sample phase. A confirmed candidate then passes the burst-start rule below. The detector returns to search at once, so a preamble whose accumulators are still high can start new attempts, which fail on the payload.
 
 The detector aligns to the sample with the most energy, so the five-tap target should have its largest tap first. The water channel's smearing is a tail behind the pulse, which suits this.
@@ -133,7 +133,7 @@ Sample buffer and reader
 
 The ring is 512 words of four samples (two slots) over two 256x32 macros, even words in ``u_sample_ram0`` and odd words in ``u_sample_ram1``. A word holds slot 2w in bits [15:0] (s[4w] in [7:0], s[4w+1] in [15:8]) and slot 2w+1 in bits [31:16]. Reads have priority at each macro. Writes wait in a two-word holding register, and the reader never reads past the last slot committed to a macro (W, the committed slot count).
 
-The reader position R is the next slot to read. The equalizer output for slot n needs slots n - L to n + L, where L = floor(EQ_TAPS / 4) (3 for the 12 taps built), so output n is produced when slot n + L is read. After every jump the reader starts L slots before its target and suppresses the first 2L outputs, so that the first output is exactly the target with a full delay line.
+The reader position R is the next slot to read. The equalizer output for slot n needs slots n - L to n + L, where L = floor(EQ_TAPS / 4) (3 for the 12 taps built), so output n is produced when slot n + L is read. After every jump the reader starts L slots before its target and suppresses the first 2L outputs, so that the first output is exactly the target with a full delay line. The ring is not cleared by a reset, so a burst whose mark lies less than L slots after the first kept beat trains on older samples there, and its coefficients are then free.
 
 The reader has three states.
 
@@ -164,14 +164,25 @@ The equalizer is fractionally spaced, with T = EQ_TAPS taps at half-slot spacing
 - Outside TRAIN the coefficients are frozen, and the working coefficients can be read through COEF registers. The frozen set includes all 512 updates, since the last of them lands before the first replayed output.
 - Only RUN and REPLAY outputs go to the sequence detector. Training outputs feed the LMS alone.
 - The working coefficients reset to 0 with ``rst_n``, so the output is 0 until the first training. After reset the reader behaves as after a jump to slot L.
-- The default step MU_SHIFT = 3 gives an adaptation time constant of about 2^(MU_SHIFT+18) / sum(x^2), roughly 200 updates for the preamble through the nominal channel (sum of x^2 about 10,000 over 12 taps gives about 210), so one pass of 512 updates settles. That is far longer than the loop delay of 8, which keeps the delayed update stable.
+- Step. One pass of 512 updates does not settle the coefficients. The preamble reaches each tap in only a few of every 16 outputs, so the adaptation splits into modes whose time constants follow the eigenvalues of the preamble's tap correlation, not the tap vector's energy. At MU_SHIFT = 3 the fastest mode takes about 460 updates on the nominal channel and 1,100 to 2,000 on the channels of lower energy below, and the other modes thousands. The table gives the share of the way from the start outputs to the settled ones (the coefficients that repeated passes reach) that one pass covers, at sample phases 0 and 1, and the frames lost of 24 with the model's 4-bit noise, from ``python3 model/lms_pass.py``, which defines these figures.
+
+  =====================================  ============  ==========  ==========  ===================
+  channel, half-slot samples             pulse energy  MU_SHIFT 3  MU_SHIFT 1  frames lost at 3, 1
+  =====================================  ============  ==========  ==========  ===================
+  nominal, as below                      26,120        32%, 29%    68%, 40%    0, 0
+  80, 50, 30, 15, 8, 4                   10,105        20%, 21%    58%, 61%    15, 0
+  60 x 0.8^j for j = 0 to 15             10,022        23%, 22%    53%, 51%    3, 0
+  nominal scaled by 0.62                 9,942         23%, 22%    55%, 54%    7, 0
+  =====================================  ============  ==========  ==========  ===================
+
+- The defaults suit the nominal channel (96, 80, 64, 52, 40, 32, 24, 18, 12, 6, pulse energy 26,120), whose even samples equal the default target. The default start vector is then already its noiseless solution, and training only averages the noise. For a channel of less energy or another shape, MU_SHIFT is set to 1, or coefficients settled on earlier bursts are loaded into COEF_START. Either lost no frame on the channels above. With the 8-cycle loop delay the update stays stable down to MU_SHIFT = 0 on every channel above and on the nominal shape at full scale (pulse energy 184,054), and at three times the nominal amplitude (217,161) it needs MU_SHIFT = 1 or more.
 
 Sequence detector
 ~~~~~~~~~~~~~~~~~
 
 The target h0 to h4 (TARGET registers, 8-bit unsigned) shortens the channel's smearing to five slots. The trellis state after slot n is s = 8 b[n] + 4 b[n-1] + 2 b[n-2] + b[n-3]. A transition from state s with new bit b goes to s' = 8 b + (s >> 1), and each s' has the two predecessors s0 = 2 (s' mod 8) and s1 = s0 + 1.
 
-- Branch metric. The expected level of the transition from predecessor sx to s' is h0 b + h1 b[n-1] + h2 b[n-2] + h3 b[n-3] + h4 b[n-4], where b[n-1] to b[n-3] are bits of s' and b[n-4] = x. The branch metric is min(|y[n] - level|, 255). There are 32 of them per slot.
+- Branch metric. The expected level of the transition from predecessor sx to s' is h0 b + h1 b[n-1] + h2 b[n-2] + h3 b[n-3] + h4 b[n-4], where b[n-1] to b[n-3] are bits of s' and b[n-4] = x. The branch metric is min(\|y[n] - level\|, 255). There are 32 of them per slot.
 - Slot rule. Each slot has a slot-in-symbol index q (0 to 15), set to 0 at the tagged slot and counting up with every slot. Each state carries a flag f, set when its survivor already has a pulse in the current symbol. A branch with b = 1 from a predecessor with f = 1 is pruned, and a branch with b = 0 from a predecessor with f = 0 at q = 15 is pruned. A branch from an unreachable predecessor is pruned too.
 - Add-compare-select. Each candidate metric is m_x = PM(sx) + BM(sx to s') modulo 4096. The select chooses x = 1 when the 12-bit signed value of (m_0 - m_1) mod 4096 is greater than 0, and x = 0 otherwise (ties go to x = 0). When one branch is pruned the other is chosen, whatever the metrics. When both are pruned s' is unreachable, x = 0 and PM(s') = m_0. Otherwise PM(s') = m_x. The new flag is f(s') = 0 at q = 15, and f(sx) OR b otherwise. Pruning only forces the select, so no large constant ever enters the modulo metrics. The spread of the reachable metrics stays well below the 2048 that modulo comparison needs (up to 1185 was seen with random branch metrics). States 7, 11, 13, 14 and 15 hold three or more pulses in four slots, are never reachable, and have no logic.
 - Burst start. Before the tagged slot is processed, every state is made unreachable except state 0, with PM = 0 and f = 0 for all. The slots before the tag are the preamble's zeros, so state 0 is the true state.
@@ -195,7 +206,7 @@ Output stage
 - A queued frame is sent one byte per ``out_clk`` cycle, bytes 0 to N+1 in order, with ``out_valid`` high, ``out_sof`` on byte 0 and ``out_eof`` on byte N+1. At least two ``out_clk`` cycles with ``out_valid`` low separate frames.
 - The data registers launch on the rising edge of the divided clock. The forwarded clock on pad ``out_clk`` comes from a falling-edge toggle flop of ``core_clk``, so its rising edge comes 1.5 core periods (10.71 ns) after the data launch, and the host samples on that edge. Against the 6.0 ns output delay this leaves about 2.5 ns of setup slack, and about 3.5 ns against the 1.0 ns hold. A clock forwarded at the launch edge plus half a period would miss setup by about 1 ns.
 - ``out_clk`` runs whenever ``rst_n`` is high, also between frames. Its toggle flop takes the inverse of the divider flop on every falling edge of ``core_clk``, so its phase does not depend on the order in which the resets release.
-- The registers that feed the output bus change only on the core edge where the divided clock falls, so the output registers never sample a value on the edge that changes it. Frames sent back to back are three ``out_clk`` cycles apart.
+- The registers that feed the output bus change only on the core edge where the divided clock falls, so the output registers never sample a value on the edge that changes it. Frames sent back to back have exactly three ``out_clk`` cycles with ``out_valid`` low between them.
 - Buffers are allocated when the length is accepted, buffer 0 before buffer 1. A lost frame is still checked and counted in FRAMES_GOOD or CRC_ERRORS as well as in FRAMES_LOST. A tag in the middle of a frame restarts the deframer and frees the open buffer without counting.
 
 MBIST
@@ -231,7 +242,7 @@ So the functional enables are low for two cycles before ``A_BIST_EN`` rises and 
 
 When the output is idle, the soft reset is asserted on the edge after the start is seen in the core, so ``done`` rises 2,569 core cycles after that edge. Through the start toggle's synchronizer, the start is seen on the third or fourth core edge after the toggle changes, so ``done`` rises at most 2,573 core periods (18.38 us) after the Update-DR of MBIST_CTRL. ``done`` then needs two or three TCK cycles through its own synchronizer before MBIST_STATUS can capture it.
 
-- ``done`` and one fail bit per macro are status bits in the core domain. The fail bits are cleared at the start and are stable before ``done`` rises, and only ``done`` is synchronized into the tck domain. A start while a run is in progress is ignored.
+- ``done`` and one fail bit per macro are status bits in the core domain. The fail bits are cleared at the start and are stable before ``done`` rises, and only ``done`` is synchronized into the tck domain. A start while a run waits for the output or is in progress is ignored.
 - Mask and fail bit order: bit 0 ``u_sample_ram0``, 1 ``u_sample_ram1``, 2 to 5 ``u_survivor_ram0`` to ``u_survivor_ram3``, 6 ``u_frame_ram0``, 7 ``u_frame_ram1``.
 
 Release 1.2 changed the wait. In release 1.1 the start waited on ``sending`` alone, which rises only after a frame has entered the queue. A start seen from the last cycle of a good frame's CRC field until the frame entered the queue cut a frame that FRAMES_GOOD and IRQ bit ``frame`` had already counted. The controller now waits on ``frame_busy``, which is the deframer's CRC field (``checking``) or the frame buffer's ``frame_good``, ``write_closing`` or ``sending``. The counters, ``sending`` and STATUS bit 5 are unchanged, so STATUS does not show a frame in its CRC field or being closed.

@@ -32,7 +32,7 @@ Figures from the sign-off run and own checks in `make signoff` on commit b614d68
 | MBIST fail bits | each macro's own bit | a stuck `A_DOUT` bit sets exactly its macro's bit, on the RTL | the same | `make mbist-fail` |
 | coverage, lines and branches | 90% | 99.0% and 98.0% | 99.0% and 98.0% | sign-off `coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off `mutants` |
-| size, logic cells | about 32,000 | 35,690 with EQ_TAPS = 12, 12% over the estimate | 35,690 | sign-off `size` |
+| size | about 32,000 cells | 45,715 synthesized cells with EQ_TAPS = 12, 43% over the estimate. Without ABC's buffers and the ties, 35,690 logic cells, 12% over | 45,715 and 35,690 | sign-off `size`, and the flow's synthesis report `1_synth_cells.rpt` for the logic cells |
 | die outline | at most 5,060,000 um2 | 5,054,253 um2 (3464 by 1459.08 um) | the same | sign-off `goals` |
 | utilization on the routed design | at most 52% | 49.25% | 51.76% | `make layout-check` |
 | hold buffers | under 8% of cell area | 1.13% | 1.58% | `make layout-check` |
@@ -101,6 +101,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 |---|---|
 | `make test` | the test command: `signoff run signoff/yambol_rx.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the model's self-check, which also confirms that the committed cases are current |
+| `python3 model/lms_pass.py` | what one training pass achieves on four channels at each MU_SHIFT, the stable range of MU_SHIFT, and frames lost with the model's noise (about 2 minutes on four processes) |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make flow-check` | the floorplan check on the placed database |
