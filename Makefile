@@ -10,6 +10,7 @@ include flow/layout_check.mk
 include flow/sim_check.mk
 include flow/handoff.mk
 include tb/mbist.mk
+include tb/tap_update.mk
 include flow/diode_check.mk
 include atpg/atpg.mk
 include atpg/sim.mk
@@ -29,24 +30,25 @@ cases:
 early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
-# CI: function, model, the MBIST bench, flow through placement, floorplan targets, early sign-off
-# and the pattern generator's own tests
-ci: check model mbist-fail mbist-sequence-check mbist-cases flow-check early atpg-test
+# CI: function, model, the MBIST and TAP update benches, flow through placement, floorplan targets,
+# early sign-off, the scan chains stitched on the placed design, and the pattern generator's own tests
+ci: check model mbist-fail mbist-sequence-check mbist-cases tap-update tap-update-cases flow-check early chain-check \
+  chain-check-cases atpg-test
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
 # measure. Every own check runs even when sign-off fails, and the target fails if either
 # failed. The own checks end with the stuck-at patterns and their simulation on the final
 # netlist.
-OWN_CHECKS := flow-check scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
-  mbist-fail mbist-sequence-check mbist-cases scan-table-check scan-table-cases pin-list-check diode-check \
+OWN_CHECKS := flow-check chain-check chain-check-cases scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
+  mbist-fail mbist-sequence-check mbist-cases tap-update tap-update-cases scan-table-check scan-table-cases pin-list-check diode-check \
   diode-check-cases atpg atpg-sim
 
 # Sign-off runs beside the own checks, and the flow's timing is compared with its
 # reports once it ends.
 signoff: $(FLOW_OUT)/6_final.gds
 	@mkdir -p build/signoff; signoff_rc=0; own_rc=0; \
-	$(SIGNOFF) -j 6 --record > build/signoff/yambol_rx.log 2>&1 & signoff_run=$$!; \
+	$(SIGNOFF) -j 6 > build/signoff/yambol_rx.log 2>&1 & signoff_run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) || own_rc=$$?; \
 	wait $$signoff_run || signoff_rc=$$?; \
 	cat build/signoff/yambol_rx.log; \

@@ -24,7 +24,11 @@ set_clock_uncertainty -setup 0.3 [get_clocks adc_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
 
 # TAP CLOCK
-create_clock -name tck -period 50.0 [get_ports tck]
+# The TAP's parallel outputs (the instruction, and MBIST_CTRL's mask and start toggle)
+# change on the falling edge of TCK, as IEEE 1149.1 asks, and every other TAP register
+# on the rising edge. The paths between the two have half a period, 25 ns at the 50%
+# duty cycle that the waveform states.
+create_clock -name tck -period 50.0 -waveform {0 25} [get_ports tck]
 set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 

@@ -154,8 +154,8 @@ BYPASS        1111    1       0
 other codes   --      1       BYPASS
 ============  ======  ======  ==============================================================
 
-- Capture-IR loads 0001. Test-Logic-Reset selects IDCODE.
-- MBIST_CTRL: Capture-DR loads the current mask in bits 8:1 and 0 in bit 0. Update-DR writes the mask, and when bit 0 is 1 it toggles the start bit, which starts a run. The mask resets to 0xFF with ``rst_n``, not with ``trst_n``, like the start toggle. These two registers are cleared by ``rst_n`` with no release synchronizer on ``tck``, so an Update-DR of MBIST_CTRL must come at least one TCK period after ``rst_n`` rises.
+- Capture-IR loads 0001. The instruction changes on the falling edge of TCK in Update-IR, and Test-Logic-Reset selects IDCODE on the falling edge of TCK, or at once when ``trst_n`` falls.
+- MBIST_CTRL: Capture-DR loads the current mask in bits 8:1 and 0 in bit 0. On the falling edge of TCK in Update-DR the mask is written and, when bit 0 is 1, the start bit toggles, which starts a run. The mask resets to 0xFF with ``rst_n``, not with ``trst_n``, like the start toggle. These two registers are cleared by ``rst_n`` with no release synchronizer on ``tck``, so an Update-DR of MBIST_CTRL must come at least one TCK period after ``rst_n`` rises.
 - MBIST_STATUS: Capture-DR loads ``done`` (synchronized into tck) and the fail bits. The fail bits are valid only when ``done`` is 1. ``done`` clears when the next run starts.
 - TDO deviates from IEEE 1149.1: it is launched on the rising edge of TCK instead of the falling edge. A falling-edge TDO would leave 5 ns for pad, tree and 1.5 ns of uncertainty, and the output pad alone takes 4.2 ns into 10 pF. The bit sequence is the standard one, half a TCK period earlier, so a tester samples TDO on the next rising edge of TCK. TDO is 0 outside Shift-IR and Shift-DR. The minimum clock-to-out at the pins that a tester's hold can rely on is given in the hand-over notes once the chip is routed.
 
@@ -164,5 +164,5 @@ MBIST procedure
 
 1. Reset the TAP (``trst_n`` low, or five TCK cycles with TMS high). ``trst_n`` resets the TAP directly, with no synchronizer, so TMS must be high while ``trst_n`` rises, as IEEE 1149.1 recommends.
 2. Load MBIST_CTRL and shift in the mask with bit 0 set (0x1FF for all eight macros).
-3. Wait at least 20 us, or poll. With the output idle, ``done`` rises at most 2,573 core cycles (18.38 us at 140 MHz) after the Update-DR.
+3. Wait at least 20 us, or poll. With the output idle, ``done`` rises at most 2,573 core cycles (18.38 us at 140 MHz) after the falling edge of TCK in Update-DR.
 4. Load MBIST_STATUS and read it. A pass is ``done`` = 1 and every fail bit of a tested macro 0.

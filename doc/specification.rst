@@ -240,7 +240,7 @@ edge   event
 
 So the functional enables are low for two cycles before ``A_BIST_EN`` rises and for two cycles after it falls, and the BIST enables are low for one cycle on either side of both ``A_BIST_EN`` edges. The datapath stays in soft reset for 2,566 cycles, far beyond its minimum of 64. Frames still arriving are lost, and reception resumes with the next burst that arrives after the release.
 
-When the output is idle, the soft reset is asserted on the edge after the start is seen in the core, so ``done`` rises 2,569 core cycles after that edge. Through the start toggle's synchronizer, the start is seen on the third or fourth core edge after the toggle changes, so ``done`` rises at most 2,573 core periods (18.38 us) after the Update-DR of MBIST_CTRL. ``done`` then needs two or three TCK cycles through its own synchronizer before MBIST_STATUS can capture it.
+When the output is idle, the soft reset is asserted on the edge after the start is seen in the core, so ``done`` rises 2,569 core cycles after that edge. Through the start toggle's synchronizer, the start is seen on the third or fourth core edge after the toggle changes, so ``done`` rises at most 2,573 core periods (18.38 us) after the falling edge of TCK in the Update-DR of MBIST_CTRL, where the toggle changes. ``done`` then needs two or three TCK cycles through its own synchronizer before MBIST_STATUS can capture it.
 
 - ``done`` and one fail bit per macro are status bits in the core domain. The fail bits are cleared at the start and are stable before ``done`` rises, and only ``done`` is synchronized into the tck domain. A start while a run waits for the output or is in progress is ignored.
 - Mask and fail bit order: bit 0 ``u_sample_ram0``, 1 ``u_sample_ram1``, 2 to 5 ``u_survivor_ram0`` to ``u_survivor_ram3``, 6 ``u_frame_ram0``, 7 ``u_frame_ram1``.

@@ -130,15 +130,46 @@ flow-check: $(FLOW_OUT)/4_place.odb
 	grep -q "^FAIL signal_layers" $(FLOW_OUT)/check/top_layer.log
 
 # SCAN
-# Chains are stitched on the placed design. Neither rule is part of ci yet.
+# Chains are stitched on the placed design. CI stitches them and runs the chain
+# check and its cases. The shift simulation runs in sign-off only.
 SCAN_RUN = openroad -exit -no_init -no_splash -threads 4
 SCAN_OUT := build/scan
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(FLOW_OUT)/4_scan_chains.txt
+CHAIN_OUT := build/chain_check
+CHAIN_CASES := $(CHAIN_OUT)/cases
+
+.PHONY: chain-check chain-check-cases
 
 scan: $(FLOW_OUT)/4_scan.odb
 
 $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/4_place.odb $(STAMPS)/scan.sha256
 	$(SCAN_RUN) flow/scan.tcl -log $(FLOW_OUT)/4_scan.log
+
+chain-check: $(FLOW_OUT)/4_scan.odb
+	mkdir -p $(CHAIN_OUT)
+	CHAIN_DATABASE=$< $(SCAN_RUN) scripts/check_chains.tcl -log $(CHAIN_OUT)/chains.log
+
+# Each case spoils a copy of the stitched database, and the check must fail on
+# the item that the case spoils.
+chain_case = CHAIN_DATABASE=$< $(SCAN_RUN) tests/cases/chain_$(1).tcl && \
+  ! CHAIN_DATABASE=$(CHAIN_CASES)/$(1).odb $(SCAN_RUN) scripts/check_chains.tcl > $(CHAIN_CASES)/$(1).log
+
+chain-check-cases: $(FLOW_OUT)/4_scan.odb
+	mkdir -p $(CHAIN_CASES)
+	$(call chain_case,foreign_clock)
+	grep -q "^FAIL clock_trees .*, 1 on no clock tree (.* (clock from pad spi_sclk))" $(CHAIN_CASES)/foreign_clock.log
+	$(call chain_case,tck_flop)
+	grep -q "^FAIL tck_flops 1 tck flops on the chains (u_core.u_tap_controller.dr_shift.* (chain 0))" \
+	  $(CHAIN_CASES)/tck_flop.log
+	$(call chain_case,bypassed_latch)
+	grep -q "^FAIL lockup_latches .*, 1 misses (chain [0-7] from flop [0-9]* to [0-9]*, .* with no latch" \
+	  $(CHAIN_CASES)/bypassed_latch.log
+	$(call chain_case,synchronizer_end)
+	grep -q "^FAIL synchronizer_ends .*u_core_reset_sync.stages.* ends chain 3" $(CHAIN_CASES)/synchronizer_end.log
+	grep -q "^FAIL synchronizer_ends .*u_start_sync.stages.* feeds scan_lockup_" $(CHAIN_CASES)/synchronizer_end.log
+	$(call chain_case,falling_edge)
+	grep -q "^FAIL falling_edge .*, 1 behind a rising-edge flop (u_core.u_output_stage.out_clk.* at flop 1 of chain" \
+	  $(CHAIN_CASES)/falling_edge.log
 
 # The shift simulation must pass on the stitched netlist and fail on each bad case.
 scan-check: $(FLOW_OUT)/4_scan.odb

@@ -74,8 +74,11 @@ proc clock_tree {inst} {
     core_clk {
       return [expr {$inversions % 2 ? "core_fall" : "core"}]
     }
+    tck {
+      # The TAP's update registers take the falling edge. No tck flop is chained.
+      return tck
+    }
     adc_clk -
-    tck -
     out_clock {
       if {$inversions % 2} {
         error "falling-edge flop [$inst getName] on $root"

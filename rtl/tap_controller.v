@@ -77,8 +77,10 @@ module tap_controller (
   end
 
   // INSTRUCTION REGISTER
-  // Capture and update act on the rising edge that leaves the state, like
-  // every other register here.
+  // The shift stage captures and shifts on the rising edge that leaves its
+  // state. The instruction, the register's parallel output, changes on the
+  // falling edge of TCK in Update-IR, and takes IDCODE on the falling edge in
+  // Test-Logic-Reset, as IEEE 1149.1 asks.
   always @(*) begin
     ir_next = ir_shift;
     if (state == CAPTURE_IR)
@@ -88,16 +90,19 @@ module tap_controller (
   end
 
   always @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      ir_shift    <= IR_CAPTURE;
-      instruction <= IDCODE;
-    end else begin
+    if (!trst_n)
+      ir_shift <= IR_CAPTURE;
+    else
       ir_shift <= ir_next;
-      if (state == TEST_LOGIC_RESET)
-        instruction <= IDCODE;
-      else if (state == UPDATE_IR)
-        instruction <= ir_shift;
-    end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      instruction <= IDCODE;
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // DONE SYNCHRONIZER
@@ -138,10 +143,11 @@ module tap_controller (
   end
 
   // MBIST CONTROL
-  // Mask and start toggle are cleared by the chip reset only. Clearing the
-  // toggle with trst_n would leave it out of step with its copy in the core
-  // and start a run nobody asked for.
-  always @(posedge tck or negedge rst_n) begin
+  // MBIST_CTRL's parallel output, the mask and the start toggle, changes on the
+  // falling edge of TCK in Update-DR. Mask and start toggle are cleared by the
+  // chip reset only. Clearing the toggle with trst_n would leave it out of step
+  // with its copy in the core and start a run nobody asked for.
+  always @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       mbist_mask         <= 8'hFF;
       mbist_start_toggle <= 1'b0;

@@ -106,11 +106,13 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make flow-check` | the floorplan check on the placed database |
 | `make early` | `signoff run --early` on the placed database, every mode |
-| `make ci` | the test command, the model, the MBIST bench, placement, the floorplan check and early sign-off, as CI runs it |
+| `make ci` | the test command, the model, the MBIST and TAP update benches, placement, the floorplan check, early sign-off, and the scan chains stitched on the placed design with their check, as CI runs it |
 | `make gds` | the whole flow to the filled GDS with its seal ring in `build/flow/` |
-| `make signoff` | the flow to GDS, the whole sign-off run, and every own check |
+| `make signoff` | the flow to GDS, the whole sign-off run, and every own check. Sign-off's `record` check holds the run to `runs/signoff.csv`. After a change that moves the main figures, they are recorded by hand with `signoff run signoff/yambol_rx.toml --record` and the file is committed |
 | `make route-picture` | the routed layout picture, `build/flow/6_final.png` |
 | `make mbist-fail`, `make mbist-sequence-check` | the own MBIST bench: fail injection on each macro, and the tester's TAP sequence against `doc/test.rst` |
+| `make tap-update`, `make tap-update-cases` | the TAP update bench: the MBIST start from the falling edge of TCK in Update-DR, with TCK running, stopped low and followed by `trst_n`, and its bad input, the update on the rising edge |
+| `make chain-check`, `make chain-check-cases` | the scan chains stitched on the placed design (`build/flow/4_scan.odb`) against the scan targets, and its bad inputs |
 | `make timing-compare` | the flow's routed endpoints against sign-off's |
 | `make pin-list`, `make scan-table` | regenerate the pin table and scan tables of the documents from the final database |
 | `make integration-figures` | regenerate the power, IR drop, clock and board timing figures of `doc/integration.rst` from a sign-off folder |
