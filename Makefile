@@ -12,6 +12,7 @@ include flow/handoff.mk
 include tb/mbist.mk
 include tb/tap_update.mk
 include flow/diode_check.mk
+include flow/tm2_check.mk
 include atpg/atpg.mk
 include atpg/sim.mk
 
@@ -31,16 +32,18 @@ early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_place.odb --out build/signoff/early
 
 # CI: function, model, the MBIST and TAP update benches, flow through placement, floorplan targets,
-# early sign-off, the scan chains stitched on the placed design, and the pattern generator's own tests
+# early sign-off, the scan chains stitched on the placed design, the TopMetal2 check's inputs, and the
+# pattern generator's own tests
 ci: check model mbist-fail mbist-sequence-check mbist-cases tap-update tap-update-cases flow-check early chain-check \
-  chain-check-cases atpg-test
+  chain-check-cases tm2-check-cases atpg-test
 
 # FULL SIGN-OFF
 # The chip is rebuilt to GDS, signed off, and held to the targets that sign-off does not
 # measure. Every own check runs even when sign-off fails, and the target fails if either
 # failed. The own checks end with the stuck-at patterns and their simulation on the final
 # netlist.
-OWN_CHECKS := flow-check chain-check chain-check-cases scan-check scan-final gds-check layout-check layout-check-cases reset-x-check reset-x-cases \
+OWN_CHECKS := flow-check chain-check chain-check-cases scan-check scan-final gds-check tm2-check tm2-check-cases layout-check layout-check-cases \
+  reset-x-check reset-x-cases \
   mbist-fail mbist-sequence-check mbist-cases tap-update tap-update-cases scan-table-check scan-table-cases pin-list-check diode-check \
   diode-check-cases atpg atpg-sim
 

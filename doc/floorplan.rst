@@ -114,7 +114,7 @@ Registers behind a gate are clocked one gate delay, and most of them one buffer 
 Power grid
 ----------
 
-Core supply enters only through the five VDD and five VSS pads on the short east and west edges. A ring of 10 um on TopMetal1 and TopMetal2 joins them. TopMetal2 straps carry the current east to west across the whole core, TopMetal1 straps run north to south, and Metal1 rails follow the rows. Each macro's supply pins run upright on Metal4 and are crossed by Metal5 straps (2 um at a 10 um pitch), which TopMetal1 joins from above.
+Core supply enters only through the five VDD and five VSS pads on the short east and west edges. A ring of two 10 um rails on TopMetal1 and TopMetal2 joins them. The rails stand 5 um apart, the space that the kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um, and ``make tm2-check`` holds the final GDS to that rule. TopMetal2 straps carry the current east to west across the whole core, TopMetal1 straps run north to south, and Metal1 rails follow the rows. Each macro's supply pins run upright on Metal4 and are crossed by Metal5 straps (2 um at a 10 um pitch), which TopMetal1 joins from above.
 
 The limit is 2% per rail at 1.25 times the power of the retrain window, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. We assume 80 mW until the workload run gives its figure, so each rail carries I = 66.7 mA.
 

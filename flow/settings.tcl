@@ -58,7 +58,7 @@ set utilization_target 52.0
 # POWER GRID
 # Straps on TopMetal2 carry the current from the east and west pads to the centre.
 set ring_width 10.0
-set ring_spacing 2.0
+set ring_spacing 5.0                        ;# TM2.bR: 5 um beside a line over 5 um wide on a run over 50 um
 set ring_offset 4.0
 set rail_width 0.44
 set strap_width 6.0                        ;# TopMetal2, east to west
