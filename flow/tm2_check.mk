@@ -16,11 +16,11 @@ tm2-check: $(TM2_GDS)
 # them, must fail on TM2.bR at the middle of their run, and pass at 5 um.
 tm2-check-cases:
 	mkdir -p $(TM2_OUT)/cases
-	python3 tests/cases/tm2_ring_spacing.py $(TM2_OUT)/cases/ring_5um.gds 5.0
+	klayout -b -r tests/cases/tm2_ring_spacing.py -rd output=$(TM2_OUT)/cases/ring_5um.gds -rd space=5.0
 	$(TM2_CHECK) -rd input=$(abspath $(TM2_OUT))/cases/ring_5um.gds -rd top_cell=tm2_case \
 	  -rd report=$(abspath $(TM2_OUT))/cases/ring_5um.lyrdb > $(TM2_OUT)/cases/ring_5um.log 2>&1
 	grep -q "^PASS TM2.bR: 0 markers in tm2_case" $(TM2_OUT)/cases/ring_5um.log
-	python3 tests/cases/tm2_ring_spacing.py $(TM2_OUT)/cases/ring_spacing.gds
+	klayout -b -r tests/cases/tm2_ring_spacing.py -rd output=$(TM2_OUT)/cases/ring_spacing.gds -rd space=2.0
 	! $(TM2_CHECK) -rd input=$(abspath $(TM2_OUT))/cases/ring_spacing.gds -rd top_cell=tm2_case \
 	  -rd report=$(abspath $(TM2_OUT))/cases/ring_spacing.lyrdb > $(TM2_OUT)/cases/ring_spacing.log 2>&1
 	grep -q "^FAIL TM2.bR: space under 5.0 um over 200.00 um at (100.00, 11.00) in tm2_case" $(TM2_OUT)/cases/ring_spacing.log

@@ -57,8 +57,13 @@ release 2.1, groute        groute       -0.362        -11.05       +0.042      0
 release 2.1, ECO rounds    routed       +0.109        0.000        +0.030      --        0          --          `tap_release_2_1.rst`
 release 2.1, sign-off      sign-off     +0.109        0.000        +0.030      0         0          681,717     `tap_release_2_1.rst`
 release 2.1, --release     sign-off     +0.109        0.000        +0.030      0         0          681,717     `tap_release_2_1.rst`
+release 2.2, ECO rounds    routed       +0.183        0.000        +0.032      --        0          --          `ring_release_2_2.rst`
+release 2.2, sign-off      sign-off     +0.183        0.000        +0.032      0         0          681,763     `ring_release_2_2.rst`
+release 2.2, --release     sign-off     +0.183        0.000        +0.032      0         0          681,763     `ring_release_2_2.rst`
 =========================  ===========  ============  ===========  ==========  ========  =========  ==========  ================================
+
+Release 2.2's placement, clock tree and global routes equal release 2.1's, so its rows start at the ECO rounds.
 
 The closure run's sign-off row gave -0.170 ns in the hold column until release 1.1, which is that run's one miss at the slow corner, not the fast-corner figure the header names. Its record gives no fast-corner hold figure from sign-off, so the cell now points here.
 
-``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against. ``make signoff`` does not record, so the check holds every run to the file, and the figures are recorded by hand after a change that moves them. Its ``yambol_rx`` rows are release 2.1's, recorded on a build in the working checkout with the flow inputs of commit 1a2ada9, whose DEF and netlist equal the release 2.1 run's. The ``yambol_rx_eco1`` and ``yambol_rx_eco2`` rows are release 1.4's, whose configurations live at commit 2f5c304.
+``signoff.csv`` is written by ``signoff run signoff/yambol_rx.toml --record`` and holds the main figures of the last whole run, which the ``record`` check compares against. ``make signoff`` does not record, so the check holds every run to the file, and the figures are recorded by hand after a change that moves them. Its ``yambol_rx`` rows are release 2.2's, recorded by ``signoff run signoff/yambol_rx.toml --record`` on the release 2.2 run's database after ``make signoff`` had passed on it. The ``yambol_rx_eco1`` and ``yambol_rx_eco2`` rows are release 1.4's, whose configurations live at commit 2f5c304.

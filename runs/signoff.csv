@@ -3,19 +3,19 @@ yambol_rx,bench_cycles,176071
 yambol_rx,bench_retrain_end_ns,388607
 yambol_rx,bench_retrain_start_ns,373651
 yambol_rx,bench_slots_per_kcycle,1000
-yambol_rx,cell_area_um2,681717
+yambol_rx,cell_area_um2,681763
 yambol_rx,core_area_um2,2.00777e+06
 yambol_rx,die_area_um2,5.05425e+06
 yambol_rx,excepted_endpoints,1303
 yambol_rx,exceptions,31
-yambol_rx,hold_slack_ns,0.029847
+yambol_rx,hold_slack_ns,0.032126
 yambol_rx,max_delays_ns,7
 yambol_rx,period_ns,7.142
-yambol_rx,power_mw,66.9509
-yambol_rx,setup_slack_ns,0.108916
+yambol_rx,power_mw,66.949
+yambol_rx,setup_slack_ns,0.183269
 yambol_rx,synth_cells,45615
 yambol_rx,timed_endpoints,67520
-yambol_rx,wire_length_um,2.11098e+06
+yambol_rx,wire_length_um,2.11138e+06
 yambol_rx_eco1,bench_cycles,176071
 yambol_rx_eco1,bench_retrain_end_ns,388607
 yambol_rx_eco1,bench_retrain_start_ns,373651
