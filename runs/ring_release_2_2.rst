@@ -39,7 +39,7 @@ The flow took 47 minutes from the clone on eight threads (four for the tree), be
       wire_length_um=2.1114e+06 power_mw=66.949 period_ns=7.142 setup_slack_ns=0.18327 hold_slack_ns=0.032126 ...
     SIGNOFF PASS yambol_rx: 31 passed; not applicable: frozen, rebuilt, levels
 
-and ``make signoff`` ended with ``sign-off exit 0, own checks exit 0``. The ``record`` check held all 19 figures within 2% of release 2.1's ``runs/signoff.csv``. On the same database, ``signoff run signoff/yambol_rx.toml --release`` with its own output folder then passed (31 checks, ``record`` 19 of 19 against release 2.1's file) in 14 minutes, and ``signoff run signoff/yambol_rx.toml --record`` with its own output folder passed its 30 checks in 40 minutes and wrote the figures of this run to ``runs/signoff.csv``. ``make handoff`` wrote the views from the same database in about 3 minutes.
+and ``make signoff`` ended with ``sign-off exit 0, own checks exit 0``. The ``record`` check held all 19 figures within 2% of release 2.1's ``runs/signoff.csv``. On the same database, ``signoff run signoff/yambol_rx.toml --release`` with its own output folder then passed (31 checks, ``record`` 19 of 19 against release 2.1's file) in 14 minutes, and ``signoff run signoff/yambol_rx.toml --record`` with its own output folder passed its 30 checks in 40 minutes and wrote the figures of this run to ``runs/signoff.csv``. ``make handoff`` wrote the views from the same database in about 3 minutes. ``make signoff`` on commit 40b006e, whose message begins "Release 2.2" and which changes only the documents, the TopMetal2 check's input generator and ``runs/signoff.csv``, then ran in the same clone, took every stage of the flow from its build by content, and ended SIGNOFF PASS (31 checks, ``record`` 19 of 19 against the figures just recorded) with ``sign-off exit 0, own checks exit 0``. A dry run of ``.ci/run`` in a clean clone of commit 40b006e, with an empty home folder, passed in 10 minutes 30 seconds on four cores beside that run, the TopMetal2 check's inputs among it.
 
 Slack through the flow, in ns, from the flow's own timing at the slow (setup) and fast (hold) corner:
 

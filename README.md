@@ -8,7 +8,7 @@ The routed layout of release 2.2, drawn from the release 2.2 run's database.
 
 Release 2.2 is the current release and is **signed off**. It is release 2.1's chip with the two rails of the core ring 5 um apart, the space that the kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um. RTL, function, pinout, pad ring, outline, macros, clocks, modes, targets and every other flow setting are release 2.1's. The run record is `runs/ring_release_2_2.rst`.
 
-`make signoff` on commit c46a580 ran in a clean clone with an empty build folder and ended SIGNOFF PASS for `signoff/yambol_rx.toml` (31 checks, with `record` holding all 19 main figures to release 2.1's `runs/signoff.csv`) and with every own check passing, the TopMetal2 check, the TAP update bench, the chain check, `make atpg` and `make atpg-sim` among them. On the same database `signoff run signoff/yambol_rx.toml --release` passed, and `signoff run signoff/yambol_rx.toml --record` passed and wrote release 2.2's figures to `runs/signoff.csv`.
+`make signoff` on commit c46a580 ran in a clean clone with an empty build folder and ended SIGNOFF PASS for `signoff/yambol_rx.toml` (31 checks, with `record` holding all 19 main figures to release 2.1's `runs/signoff.csv`) and with every own check passing, the TopMetal2 check, the TAP update bench, the chain check, `make atpg` and `make atpg-sim` among them. On the same database `signoff run signoff/yambol_rx.toml --release` passed, and `signoff run signoff/yambol_rx.toml --record` passed and wrote release 2.2's figures to `runs/signoff.csv`. `make signoff` on commit 40b006e, whose message begins "Release 2.2" and which adds those figures and the documents, then ran in the same clone, took every stage of the flow from its build by content, and again ended SIGNOFF PASS (31 checks, `record` 19 of 19) with every own check passing.
 
 Release 2.1 rebuilds from commit 31fab0e (`runs/tap_release_2_1.rst`). Its ring rails, and those of every earlier release, stand 2 um apart, which breaks TM2.bR along the north and south sides of the ring, as `scripts/tm2_spacing.drc` shows on a build of commit ca37a9b (`runs/ring_release_2_2.rst`). Release 2.0 rebuilds from commit b614d68 (`runs/power_release_2_0.rst`), the lower-power respin of release 1.4 with both of its ECOs folded in. Each earlier release rebuilds from its own commit with `make signoff`: release 1.0 from 84eb45a, 1.1 from dba4877, 1.2 from 4fdf7a6, 1.3 from 27c3903 and 1.4 from 2f5c304. The locked testbench is now release 1.2's bench, so such a rebuild reads `lock` failing on `tb/yambol_rx_tb.sv`, and releases 1.0 and 1.1 also read `bench` failing on their MBIST start. Those commits also record with every `make signoff`, and their own checks do not include the TAP update bench or the chain check. Release 1.4 added a diode beside every long macro input net by a physical ECO (`runs/eco2_release_1_4.rst`), release 1.3 the stuck-at patterns (`runs/atpg_release_1_3.rst`), release 1.2 the MBIST start wait as a functional ECO (`runs/eco1_release_1_2.rst`), and release 1.1 took out the cells left without a load (`runs/route_release_1_1.rst`).
 
