@@ -109,6 +109,6 @@ The release 2.1 column is that release's run record, except the TM2.bR markers, 
 Left open
 ~~~~~~~~~
 
-- The check covers TM2.bR alone. The kit deck's other recommended rules were run once by hand on release 2.2's GDS before fill (tables ``pad``, ``mim`` and ``npnsubstratetie``): 728 Pad.fR markers on Metal2 to TopMetal2, all in the pad ring, which sign-off notes as the kit's bond pad against its I/O cell and does not count, and none of npn13G2.bR, MIM.gR or the other Pad rules. Release 2.1's GDS gave the same counts.
+- The check covers TM2.bR alone. The kit deck's other recommended rules were run once by hand on release 2.2's GDS before fill (tables ``pad``, ``mim`` and ``npnsubstratetie``): 728 Pad.fR markers on Metal2 to TopMetal2, all in the pad ring, which sign-off notes as the kit's bond pad against its I/O cell and does not count, and none of npn13G2.bR, MIM.gR or the other Pad rules. Release 2.1's GDS, run on the pad table alone, gave the same Pad.fR counts.
 - Hold at the fast corner (+0.032 ns) is still the thinnest margin of the chip.
 - The open items of the release 2.1 run stand as they were, since the RTL, the netlist before routing and the flow settings other than the ring spacing are the same.
